@@ -174,9 +174,29 @@ module ibc_pred_return
     row_credit <= chosen.credit;
   end
 
+  // The output register gets its next value for both values of pred_ready
+  // too, and the hold path goes through the kept select. A load enable here
+  // would become a clock gate in synthesis, and a gate sits above its
+  // registers in the clock tree: the placed top clocked it about 180 ps
+  // before them, and pred_ready missed its enable by 76 ps.
+  logic [ROW_BITS-1:0] data_when_ready;
+  logic [ROW_BITS-1:0] data_when_stalled;
+  logic [ROW_BITS-1:0] data_next;
+
+  assign data_when_ready = outcome[1].load ? load_entry[ROW_BITS-1:0] : pred_data;
+  assign data_when_stalled = outcome[0].load ? load_entry[ROW_BITS-1:0] : pred_data;
+
+  ibc_ready_select #(
+    .WIDTH (ROW_BITS)
+  ) u_data_select (
+    .ready        (pred_ready),
+    .when_ready   (data_when_ready),
+    .when_stalled (data_when_stalled),
+    .selected     (data_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (chosen.load)
-      pred_data <= load_entry[ROW_BITS-1:0];
+    pred_data <= data_next;
   end
 
   assign pred_pending = pred_valid_reg;

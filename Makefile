@@ -79,6 +79,7 @@ $(eval $(call slice_stage,global_route,5_1_grt.odb,$(SLICE_DIR)/4_3_shift.odb))
 $(eval $(call slice_stage,detail_route,5_2_route.odb,$(SLICE_DIR)/5_1_grt.odb))
 $(eval $(call slice_stage,final,6_final.odb,$(SLICE_DIR)/5_2_route.odb))
 $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v: $(SLICE_DIR)/6_final.odb
+	@test -f $@
 
 # GDS from the final DEF, with the cells as instances of the kit's layouts.
 # The technology file names its LEFs relative to the DEF's folder, so it is

@@ -44,14 +44,36 @@ foreach slice $slices {
 }
 read_spef $top_spef
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
   error "flat_timing: no parasitic annotation summary"
 }
-if {$unannotated > 0} {
-  error "flat_timing: $unannotated drivers without parasitics"
+set listed {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (\S+)} $line -> section]} continue
+  if {$section eq "unannotated" && [string trim $line] ne ""} {
+    lappend listed [string trim $line]
+  }
 }
+
+# Drivers without a load (unread inputs, the tree builder's dummy loads) have no wire to annotate.
+set unannotated {}
+foreach name $listed {
+  if {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  }
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend unannotated $name
+  }
+}
+if {[llength $unannotated]} {
+  error "flat_timing: [llength $unannotated] loaded drivers without parasitics, [lrange $unannotated 0 4]"
+}
+puts "flat_timing: parasitics on every loaded driver ($count unloaded drivers without)"
 
 # Constraints: the top's SDC in this mode, with the clock propagated through both trees
 set ::MODE $mode
@@ -89,16 +111,24 @@ report_checks -path_delay max -through $boundary -group_path_count 20 -endpoint_
   > $out/${tag}_boundary_setup.rpt
 
 # The paths that find_timing_paths returns live only until its next call, so each is read at once.
-proc worst_through {pins min_max} {
-  set paths [find_timing_paths -path_delay $min_max -through $pins]
+proc worst_path {min_max args} {
+  set paths [find_timing_paths -path_delay $min_max {*}$args]
   if {![llength $paths]} {
     return "none"
   }
   return [format "%.1f" [expr {1e12 * [[lindex $paths 0] slack]}]]
 }
-set boundary_setup [worst_through $boundary max]
-set boundary_hold [worst_through $boundary min]
-puts [format "flat %s %s: setup WNS %.1f ps TNS %.3f ns (%d endpoints), hold WNS %.1f ps (%d endpoints), across slices setup %s ps hold %s ps" \
+set boundary_setup [worst_path max -through $boundary]
+set boundary_hold [worst_path min -through $boundary]
+
+# Port budgets count from the mean arrival of every register here, the slices' included, which is
+# not the top's own mean. So register-to-register paths are given apart from the whole.
+set registers [all_registers]
+set internal_setup [worst_path max -from $registers -to $registers]
+set internal_hold [worst_path min -from $registers -to $registers]
+
+puts [format "flat %s %s: setup WNS %.1f ps TNS %.3f ns (%d endpoints), hold WNS %.1f ps (%d endpoints);\
+ register to register setup %s ps hold %s ps; across slices setup %s ps hold %s ps" \
   $mode $corner [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
   [sta::endpoint_violation_count max] [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::endpoint_violation_count min] \
-  $boundary_setup $boundary_hold]
+  $internal_setup $internal_hold $boundary_setup $boundary_hold]

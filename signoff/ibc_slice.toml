@@ -68,13 +68,20 @@ name = "row_data*"
 modes = ["func", "mbist"]
 output_ns = [0.0, 0.650]
 
-# Clock gates have their test enable on test_mode already in the synthesized
-# netlist, so only the scan flops and chains are new at layout.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The clock gates that synthesis infers from load enables take test_mode as
+# test enable in the synthesized netlist already. The RTL has only the
+# enables, so its registers behind them match only with test_mode at 0.
+[[inserted]]
+hold = { test_mode = 0 }
+ports = []
+stage = "synthesis"
+reason = "synthesis puts the test enable of every inferred clock gate on test_mode"
 
 # Our own collar proof, seen to fail on a deliberate fault
 [[fault]]

@@ -12,7 +12,8 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose

@@ -6,7 +6,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 estimate_parasitics -placement
 
 # slew, capacitance and fanout (scan_en and the chains included), then setup
-repair_design
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -repair_tns 100
 
 # supplies of the new buffers

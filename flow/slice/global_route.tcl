@@ -23,7 +23,8 @@ report_worst_slack -min
 # Repair on route parasitics, then route again from scratch. The incremental
 # route after repair ran for over 25 minutes without ending, where a whole
 # global route takes about one.
-repair_design
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose

@@ -18,7 +18,12 @@ if {$step >= 4} {
   set_wire_rc -clock -layer $clock_wire_layer
 }
 if {$step >= 6 || $stage eq "5_2_route"} {
+  # through a SPEF file, as in views.tcl
+  set_cut_resistance
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+  write_spef $build_dir/reports/$stage.spef
+  read_spef $build_dir/reports/$stage.spef
 } elseif {$stage eq "5_1_grt"} {
   estimate_parasitics -global_routing
 } else {

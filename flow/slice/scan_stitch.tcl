@@ -15,6 +15,8 @@ proc pin_y {block name} {
   return [expr {([$box yMin] + [$box yMax]) / 2000.0}]
 }
 
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -69,20 +71,30 @@ foreach port $ports {
     }
   }
 
-  # The last flop's QN net drives scan_out in place of the RTL's tie.
+  # The last flop's QN net drives scan_out in place of the RTL's tie,
+  # through a buffer of its own, because that net also feeds logic.
   set output [$block findBTerm "scan_out\[$chain\]"]
   set tie [$output getNet]
   $output disconnect
   remove_dead_cone $tie
-  $output connect $previous
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $output connect $port_net
+  set box [[lindex [$output getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$box xMax] + 1000}] [$box yMin]
+  $buffer setPlacementStatus PLACED
   puts $report "chain$chain\t[llength $band]\tscan_in\[$chain\]\tscan_out\[$chain\]"
 }
 close $report
 
-# Scan enable tree. The resizer would string the 6,000 scan enable pins on
-# a chain of buffers many nanoseconds long, so we cut the placed pins into
-# groups of nearby ones by halving the longer side of their box, give each
-# group a buffer at its centre, and repeat on the buffers up to the port.
+# Trees for scan_en and test_mode. The resizer would string the 6,000 scan
+# enable pins on a chain of buffers many nanoseconds long, and it leaves a
+# net that a port drives alone, so test_mode reached its 41 clock gates at
+# 670 ps. We cut the placed pins into groups of nearby ones by halving the
+# longer side of their box, give each group a buffer at its centre, and
+# repeat on the buffers up to the port.
 proc split_by_place {items limit} {
   if {[llength $items] <= $limit} {
     return [list $items]
@@ -97,43 +109,48 @@ proc split_by_place {items limit} {
     [split_by_place [lrange $items $half end] $limit]]
 }
 
-unset_dont_touch [get_nets scan_en]
-set root [$block findNet scan_en]
-set sinks {}
-foreach iterm [$root getITerms] {
-  lassign [location [$iterm getInst]] x y
-  lappend sinks [list $iterm $x $y]
-}
-set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-set level 0
-set limit 24
-while {[llength $sinks] > 8} {
-  set next {}
-  set index 0
-  foreach group [split_by_place $sinks $limit] {
-    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_$index"]
-    set net [odb::dbNet_create $block "scan_en_${level}_$index"]
-    set x 0.0
-    set y 0.0
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $net
-      set x [expr {$x + [lindex $sink 1] / [llength $group]}]
-      set y [expr {$y + [lindex $sink 2] / [llength $group]}]
-    }
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect $root
-    $buffer setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
-    $buffer setPlacementStatus PLACED
-    lappend next [list [$buffer findITerm A] $x $y]
-    incr index
+proc buffer_tree {block name leaf_limit} {
+  set root [$block findNet $name]
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    lassign [location [$iterm getInst]] x y
+    lappend sinks [list $iterm $x $y]
   }
-  set sinks $next
-  set limit 8
-  incr level
+  set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set level 0
+  set limit $leaf_limit
+  while {[llength $sinks] > 8} {
+    set next {}
+    set index 0
+    foreach group [split_by_place $sinks $limit] {
+      set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer_${level}_$index"]
+      set net [odb::dbNet_create $block "${name}_${level}_$index"]
+      set x 0.0
+      set y 0.0
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+        set x [expr {$x + [lindex $sink 1] / [llength $group]}]
+        set y [expr {$y + [lindex $sink 2] / [llength $group]}]
+      }
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $root
+      $buffer setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    set sinks $next
+    set limit 8
+    incr level
+  }
+  puts "scan_stitch: $name tree of $level levels"
 }
-puts "scan_stitch: scan enable tree of $level levels"
+
+unset_dont_touch [get_nets scan_en]
+buffer_tree $block scan_en 24
+buffer_tree $block test_mode 8
 global_connect
 
 write_db $build_dir/3_2_stitch.odb

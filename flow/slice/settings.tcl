@@ -28,10 +28,16 @@ set clock_sram_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_size 16
 set clock_cluster_diameter 30
 
-# Repair margins (ps). Flat timing at the top reads hold inside the slice a
-# few ps worse than the slice alone, and extraction moves both a little.
-set setup_margin 10
+# Repair margins. Flat timing at the top reads hold inside the slice a few
+# ps worse than the slice alone. Sign-off's extraction read setup 6 ps worse
+# and data slews 10% higher than the global route estimate did.
+set setup_margin 20
 set hold_margin 15
+set slew_margin 20
+
+# Fanout limit for repair. A BUFx10 that drove the 63 select inputs of the
+# row aligner reached 363 ps at FF, where the limit is 320.
+set max_fanout 24
 
 # Hold repair may use the kit's delay cells, which the platform bars with
 # the other weak cells. Every input needs about 70 ps at FF, and chains of
@@ -46,3 +52,12 @@ set droute_end_iteration 64
 
 # finishing
 set filler_cells {FILLER FILLERxp5}
+
+# The technology LEF gives the cuts no resistance, so OpenRCX alone read the
+# clock insertion delay 40% short of sign-off. Before extraction each cut
+# gets the platform's via resistance (ohms).
+proc set_cut_resistance {} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}

@@ -242,8 +242,25 @@ module ibc_best_select
     last_vec <= best_vec;
   end
 
+  // checks, armed by the first reset: from a random start they would judge
+  // state that no reset has cleared yet. A random start can also leave the
+  // reset register low for one edge, so a reset counts from its second edge.
+  // Scan shift in test mode leaves state that only the next reset clears, so
+  // test mode outside a reset disarms them.
+  // The flags feed only the checks, so synthesis removes them with them.
+  logic reset_before = 1'b0;
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_before <= ~rst_n;
+    if (reset_before && !rst_n)
+      checks_armed <= 1'b1;
+    else if (test_mode)
+      checks_armed <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(best_valid != 4'b0000 && !waiting)) else $error("slice result outside a search");
       assert ((best_valid & reported) == 4'b0000) else $error("slice reported twice");
       for (int k = 0; k < 4; k++) begin

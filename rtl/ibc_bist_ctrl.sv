@@ -189,9 +189,21 @@ module ibc_bist_ctrl
 
   assign bist_running = (state != IDLE) || result_valid;
 
-  // checks
+  // checks, armed by the first reset: from a random start they would judge
+  // state that no reset has cleared yet. A random start can also leave the
+  // reset register low for one edge, so a reset counts from its second edge.
+  // The flags feed only the checks, so synthesis removes them with them.
+  logic reset_before = 1'b0;
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_before <= ~rst_n;
+    if (reset_before && !rst_n)
+      checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(start && state != IDLE)) else $error("BIST_START while BIST runs");
     end
   end

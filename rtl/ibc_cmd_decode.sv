@@ -241,9 +241,25 @@ module ibc_cmd_decode
       rsp_data <= rsp_next;
   end
 
-  // checks
+  // checks, armed by the first reset: from a random start they would judge
+  // state that no reset has cleared yet. A random start can also leave the
+  // reset register low for one edge, so a reset counts from its second edge.
+  // Scan shift in test mode leaves state that only the next reset clears, so
+  // test mode outside a reset disarms them.
+  // The flags feed only the checks, so synthesis removes them with them.
+  logic reset_before = 1'b0;
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_before <= ~rst_n;
+    if (reset_before && !rst_n)
+      checks_armed <= 1'b1;
+    else if (test_mode)
+      checks_armed <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(cmd_ready_reg && cmd_ready_seen)) else $error("cmd_ready high for two cycles");
       assert (!(rsp_load && rsp_valid_reg)) else $error("response register overwritten");
     end

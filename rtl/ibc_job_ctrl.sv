@@ -269,9 +269,25 @@ module ibc_job_ctrl
       block_count <= block_count + 1'b1;
   end
 
-  // checks
+  // checks, armed by the first reset: from a random start they would judge
+  // state that no reset has cleared yet. A random start can also leave the
+  // reset register low for one edge, so a reset counts from its second edge.
+  // Scan shift in test mode leaves state that only the next reset clears, so
+  // test mode outside a reset disarms them.
+  // The flags feed only the checks, so synthesis removes them with them.
+  logic reset_before = 1'b0;
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_before <= ~rst_n;
+    if (reset_before && !rst_n)
+      checks_armed <= 1'b1;
+    else if (test_mode)
+      checks_armed <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(row_taken && rows_pending == 5'd0)) else $error("row outside a block");
       assert (!(result_valid && bv_valid_reg)) else $error("vector register overwritten");
     end

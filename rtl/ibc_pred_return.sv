@@ -202,9 +202,25 @@ module ibc_pred_return
   assign pred_pending = pred_valid_reg;
   assign pred_empty = ~pred_valid_reg & fifo_empty;
 
-  // checks
+  // checks, armed by the first reset: from a random start they would judge
+  // state that no reset has cleared yet. A random start can also leave the
+  // reset register low for one edge, so a reset counts from its second edge.
+  // Scan shift in test mode leaves state that only the next reset clears, so
+  // test mode outside a reset disarms them.
+  // The flags feed only the checks, so synthesis removes them with them.
+  logic reset_before = 1'b0;
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_before <= ~rst_n;
+    if (reset_before && !rst_n)
+      checks_armed <= 1'b1;
+    else if (test_mode)
+      checks_armed <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert ((row_valid & (row_valid - 4'd1)) == 4'd0) else $error("rows from two slices at once");
       assert (!(row_in_valid && fifo_count == COUNT_BITS'(DEPTH))) else $error("row FIFO overflow");
     end

@@ -482,8 +482,25 @@ module ibc_top
     end
   end
 
+  // checks, armed by the first reset: from a random start they would judge
+  // state that no reset has cleared yet. A random start can also leave the
+  // reset register low for one edge, so a reset counts from its second edge.
+  // Scan shift in test mode leaves state that only the next reset clears, so
+  // test mode outside a reset disarms them.
+  // The flags feed only the checks, so synthesis removes them with them.
+  logic reset_before = 1'b0;
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_pin && !test_mode) begin
+    reset_before <= ~rst_pin;
+    if (reset_before && !rst_pin)
+      checks_armed <= 1'b1;
+    else if (test_mode)
+      checks_armed <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_pin && checks_armed && !test_mode) begin
       assert (!(loop_open && !pred_pending && loop_age >= 4'(LOOP_LIMIT))) else $error("block loop longer than %0d cycles", LOOP_LIMIT);
       assert (!(bist_running && (pred_pending || !bv_empty || !rsp_empty))) else $error("output valid while BIST runs");
     end

@@ -74,10 +74,11 @@ $(eval $(call slice_stage,cts,4_1_cts.odb,$(SLICE_DIR)/3_3_place.odb))
 $(eval $(call slice_stage,cts_repair,4_2_repair.odb,$(SLICE_DIR)/4_1_cts.odb))
 $(eval $(call slice_stage,shift_hold,4_3_shift.odb,$(SLICE_DIR)/4_2_repair.odb))
 
-# routing, filler and the final database, netlist and DEF
+# routing, an ECO on extracted parasitics, filler and the final database, netlist and DEF
 $(eval $(call slice_stage,global_route,5_1_grt.odb,$(SLICE_DIR)/4_3_shift.odb))
 $(eval $(call slice_stage,detail_route,5_2_route.odb,$(SLICE_DIR)/5_1_grt.odb))
-$(eval $(call slice_stage,final,6_final.odb,$(SLICE_DIR)/5_2_route.odb))
+$(eval $(call slice_stage,eco,5_3_eco.odb,$(SLICE_DIR)/5_2_route.odb))
+$(eval $(call slice_stage,final,6_final.odb,$(SLICE_DIR)/5_3_eco.odb))
 $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v: $(SLICE_DIR)/6_final.odb
 	@test -f $@
 

@@ -83,6 +83,13 @@ ports = []
 stage = "synthesis"
 reason = "synthesis puts the test enable of every inferred clock gate on test_mode"
 
+# Every load of return_last_q writes a block size less one (3, 7 or 15), so
+# its two low bits are always 1 once loaded; synthesis ties them to 1 and
+# removes the two flops.
+[[retimed]]
+registers = ["u_search_ctrl.return_last_q*"]
+reason = "synthesis replaces the two low bits, which every load sets to 1, by a constant"
+
 # Our own collar proof, seen to fail on a deliberate fault
 [[fault]]
 name = "collar_extra_logic"

@@ -1,6 +1,6 @@
 # Filler, supplies and the final database, netlist and DEF
 source [file dirname [info script]]/settings.tcl
-open_stage $build_dir/5_2_route.odb $slice_sdc
+open_stage $build_dir/5_3_eco.odb $slice_sdc
 
 # Every gap in every row gets a filler, so the wells and implants run
 # unbroken from tap to tap. Decap cells are left out, because added after

@@ -5,9 +5,11 @@ set clock_tree_built 1
 source [file dirname [file normalize [info script]]]/load.tcl
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
 
 detailed_placement
 check_placement -verbose

@@ -12,9 +12,30 @@ estimate_parasitics -placement
 buffer_ports
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 set_case_analysis 0 $test_controls
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+
+# The buffers that buffer_ports put on the south outputs join the south band. Left out of its
+# group, detailed placement pushed all 764 of them out above the band, so every output wire ran
+# up from its register and back down to its pin, and global routing overflowed there.
+set block [ord::get_db_block]
+set band [$block findGroup south_band]
+set die_bottom [[$block getDieArea] yMin]
+set joined 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  if {[[$bterm getBBox] yMin] > $die_bottom + [ord::microns_to_dbu 1.0]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$driver getMaster] isBlock] && ![[$driver getMaster] isSequential]
+        && [$driver getGroup] eq "NULL"} {
+      $band addInst $driver
+      incr joined
+    }
+  }
+}
+puts "south band: $joined port buffers joined"
 
 # Legal placement
 detailed_placement

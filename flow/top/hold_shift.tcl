@@ -10,7 +10,9 @@ source [file dirname [file normalize [info script]]]/load.tcl
 unset_case_analysis [get_ports test_mode]
 
 estimate_parasitics -placement
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
 
 detailed_placement
 check_placement -verbose

@@ -44,6 +44,10 @@ if {[info exists clock_tree_built]} {
 }
 read_sdc $project_root/constraints/ibc_top.sdc
 
+# Flow only: a slew limit on every pin, ports and slice pins included, and a fanout limit
+set_max_transition $design_max_slew [current_design]
+set_max_fanout $max_fanout [current_design]
+
 # M8 and M9 carry only the supply, but the power-grid analysis stops while they have no resistance.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

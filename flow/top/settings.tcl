@@ -56,19 +56,34 @@ set south_band_cells {
 
 # Clock tree, estimated with M5's wire RC since it runs on M4 to M7
 set clock_wire_layer M5
-set clock_max_slew 60
+# The tree is built to 45 ps: built to the 60 ps limit, 12 leaf pins read 70 ps at TT after routing.
+set clock_max_slew 45
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16
-set clock_cluster_diameter 30
+set clock_cluster_diameter 20
 
 # Repair after the tree: setup at SS, hold at FF
 set repair_corners {SS FF}
-set hold_margin 5
+# Input hold at sign-off came 9 to 15 ps short of the flow's estimate with a 5 ps margin. With
+# a 20 ps margin and BUFx2 chains, hold repair added 8,987 buffers and global routing overflowed
+# by 764 in the spine; the kit's delay cells (HB4xp67 gives 30 ps in 1.4 times a BUFx2's area),
+# which the platform bars with the other weak cells, are freed for hold repair.
+set hold_margin 15
+set hold_cells {*/HB*xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
-# Fill without decaps, since decaps added after routing can break spacing to the wires
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Design rules. Output ports and the slice pins have no slew limit in Liberty, so a wire into
+# them went unbuffered (1.3 ns of slew at a slice's scan input after routing). The flow puts a
+# limit on every pin; sign-off's SDC is not touched. Slew and capacitance get a margin, since
+# extracted slews read up to 10% above the global route's estimate.
+set design_max_slew 250
+set slew_margin 20
+set max_fanout 24
+
+# Fill without decaps, since decaps added after routing can break spacing to the wires. Each
+# Vt flavor has its own fillers, so that every gap continues the implant beside it.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Scan
 set spine_scan_chains 16

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# make signoff: both levels to GDS from the committed files, the sign-off
+# command at each level (slice first, since the top's 'levels' check reads its
+# run), flat timing across both levels and the project's own checks on the
+# final databases. Every step runs even if one before it failed; the exit
+# status is 1 if any failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/signoff_logs
+mkdir -p "$out"
+failed=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "signoff: PASS $name ($((SECONDS - start)) s)"
+  else
+    failed+=("$name")
+    echo "signoff: FAIL $name ($((SECONDS - start)) s)"
+    tail -15 "$out/$name.log"
+  fi
+}
+
+final_dbs=(CHECK_SLICE_DB=build/slice/6_final.odb CHECK_TOP_DB=build/top/6_final.odb)
+
+step slice_build make final-slice views-slice THREADS="$threads"
+step top_build make gds-top THREADS="$threads" TOP_THREADS="$threads"
+step slice_signoff signoff run signoff/ibc_slice.toml
+grep -E "^SIGNOFF" "$out/slice_signoff.log" || true
+step top_signoff signoff run signoff/ibc_top.toml
+grep -E "^SIGNOFF" "$out/top_signoff.log" || true
+step flat_timing make flat-timing THREADS="$threads" TOP_THREADS="$threads"
+step xcheck make xcheck
+step scan_sim make scan-sim "${final_dbs[@]}"
+step collar_proof make collar-proof "${final_dbs[@]}"
+step targets make targets "${final_dbs[@]}" CHECK_SLICE_SPEF=build/slice/views/ibc_slice.spef \
+  CHECK_TOP_SPEF=build/top/6_final.spef
+
+if [ ${#failed[@]} -eq 0 ]; then
+  echo "signoff: every step passed"
+else
+  echo "signoff: failed: ${failed[*]}"
+  exit 1
+fi

@@ -8,9 +8,9 @@ CHECK_SLICE_SPEF ?=
 CHECK_TOP_SPEF ?=
 CHECK_TIMEOUT ?= 900
 
-.PHONY: checks xcheck scan-sim collar-proof targets targets-placed test-note-tables
+.PHONY: checks xcheck scan-sim collar-proof scan-in-proof targets targets-placed test-note-tables
 
-checks: xcheck scan-sim collar-proof targets
+checks: xcheck scan-sim collar-proof scan-in-proof targets
 
 # Icarus, RTL of ibc_top
 xcheck:
@@ -45,3 +45,13 @@ targets-placed:
 test-note-tables:
 	python3 scripts/test_note_tables.py $(dir $(CHECK_SLICE_DB))scan_chains.tsv $(dir $(CHECK_TOP_DB))scan_chains.tsv \
 	  doc/test_note.rst
+
+# proof for the top's false path to the slices' scan inputs in func and mbist
+SCAN_IN_DB ?= build/slice/6_final.odb
+scan-in-proof:
+	@mkdir -p build/checks
+	@test -f $(SCAN_IN_DB) || { echo "scan-in-proof: FAIL missing $(SCAN_IN_DB)"; exit 1; }
+	@SCAN_IN_DB=$(SCAN_IN_DB) SCAN_IN_SDC=constraints/ibc_slice.sdc timeout $(CHECK_TIMEOUT) \
+	  openroad -no_init -threads 1 -exit scripts/scan_in_proof.tcl > build/checks/scan_in_proof.log 2>&1 \
+	  || { grep -E "^scan_in|Error" build/checks/scan_in_proof.log | tail -20; echo "scan-in-proof: FAIL"; exit 1; }
+	@grep "^scan_in" build/checks/scan_in_proof.log

@@ -105,3 +105,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 380 [get_ports {scan_out[*]}]
   set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 }
+
+# Scan data into the slices, in func and mbist. Each slice's scan_in pins drive only the SI pins of
+# scan flops, whose next state ignores SI while their SE is 0, and SE follows scan_en, which these
+# modes hold at 0. The slice's Liberty view is written without case analysis and keeps the SI setup
+# arc, so at this level the path is false in these modes and true in shift. Proof on the routed
+# slice: make scan-in-proof.
+if {$mode ne "shift"} {
+  set_false_path -to [get_pins {u_slice_*/scan_in[*]}]
+}

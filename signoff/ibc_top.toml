@@ -60,3 +60,10 @@ build = "openroad -no_init -exit tests/faults/targets_slvt_swap.tcl"
 command = "make targets-placed"
 says = "FAIL slice SLVT share"
 needs = ["build/slice/3_3_place.odb", "build/top/3_4_place.odb"]
+
+[[fault]]
+name = "scan_in_functional"
+build = "openroad -no_init -exit tests/faults/scan_in_functional.tcl"
+command = "make scan-in-proof"
+says = "which is not a scan data pin"
+needs = ["build/slice/6_final.odb"]

@@ -36,7 +36,7 @@ extract before
 lassign [slacks before] setup hold
 if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
   puts "eco: both margins met, nothing changed"
-  write_db $build_dir/5_3_eco.odb
+  file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   exit
 }
 report_checks -path_delay max -corner SS -group_path_count 10 -digits 1 > $build_dir/reports/5_3_eco_before_max.rpt
@@ -133,4 +133,17 @@ puts "eco: $swapped cells swapped to their other threshold voltage, no cell adde
 # The wires are unchanged, so the same parasitics stand.
 slacks after
 report_checks -path_delay max -corner SS -group_path_count 10 -digits 1 > $build_dir/reports/5_3_eco_after_max.rpt
-write_db $build_dir/5_3_eco.odb
+
+# The swaps go into a fresh copy of the routed database, not into this session's, which holds
+# the extraction's RC network: written from here, 11 wires at flop pins were missing from the
+# GDS that sign-off's lvs compared with the database (run S07).
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build_dir/5_2_route.odb
+set routed_block [[$routed getChip] getBlock]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lindex [dict get $before [$inst getName]] 0] ne $master} {
+    [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster $master]
+  }
+}
+odb::write_db $routed $build_dir/5_3_eco.odb

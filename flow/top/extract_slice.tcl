@@ -17,6 +17,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $out/ibc_slice.v
 
+# The technology LEF gives the cuts no resistance, so extraction alone read the slice's clock
+# insertion delay 40% short of sign-off. Each cut gets the platform's via resistance (ohms), as in
+# the slice's own extraction (flow/slice/settings.tcl).
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
 write_spef $out/ibc_slice.spef

@@ -271,7 +271,7 @@ NW MY, SE MX and SW R180, so every slice has its pins on the edge that faces
 the spine. In the slice's own frame the spine edge is west, the north edge
 faces the die boundary and the south edge faces the die centre.
 
-The sizes below are those of runs S02 and T01.
+The sizes below are those of runs S06 and T03 (commit cda6894).
 
 .. list-table::
    :header-rows: 1
@@ -280,19 +280,22 @@ The sizes below are those of runs S02 and T01.
      - size
      - derived from
    * - slice
-     - 141.5 x 124.7 um
+     - 142.0 x 125.3 um (core 140.9 x 124.2 um)
      - 6,222 um2 of cells with scan flops at 53% of the core less the four
        16.72 x 84 um SRAMs, with 12 um SRAM channels
    * - spine
-     - 50.0 um
+     - 60.0 um
      - 790 input pins over the spine on every second track of M5 (0.048 um)
-       and M7 (0.064 um), 18.2 pins per um, so 43.3 um, plus margins
+       and M7 (0.064 um), 18.2 pins per um, so 43.3 um, plus margins. At
+       50 um the placed top overflowed global routing by about 11,000
+       tracks in the south 40 um, where the pass-through, the output
+       registers and the south pins meet; at 60 um it routes.
    * - channel between north and south slices
-     - 10.68 um (40 rows), at most 12
+     - 10.8 um, at most 12
      - 195 clock, scan and test pins on the west edge on every M4 and M6
        track
    * - die
-     - 335.2 x 262.4 um, 1.277 to 1
+     - 346.2 x 263.5 um, 1.314 to 1
      - two slices and the spine across, two slices and the channel down
 
 Inside the slice the four SRAMs sit flush with the north-east corner as two
@@ -307,7 +310,7 @@ stage 1), a centre (job control, predictor, best select, row return, BIST)
 and a south band (output registers and pass-through stage 2). The placer
 finds the north band by itself. A 20 um region along the south edge holds
 stage 2 and the output registers, which it otherwise spreads over the whole
-spine.
+spine, together with the buffers on the south output ports.
 
 Slices route on M1 to M6 and have their supply pins on M6. The top routes
 signals up to M7, over the slices on M7 only, and uses M8 and M9 for power.

@@ -102,9 +102,21 @@ write to one row landing a cycle late.
 Not checked
 -----------
 
-Gate-level runs on the final netlists have not been run, since no level is
-routed to the end. The BIST fail path is not reached, because the bench
-cannot make an SRAM fail without reaching inside the design. The RTL's own
-assertions are gated by a registered reset, so from a random start they can
-fire at time 0 before the first reset. Sign-off runs start from reset and
-netlists carry no assertions, so no sign-off check sees this.
+The BIST fail path is not reached, because the bench cannot make an SRAM
+fail without reaching inside the design.
+
+Gate-level simulation
+---------------------
+
+Sign-off's gatesim runs the bench with the slice as its synthesized and its
+routed netlist, from random and all-ones starts. On run S04 every test failed
+at about 3 ns: the spine's RTL assertions, gated only by the registered
+reset, judged state that no reset had cleared yet; on the routed slice of
+run S06, test=testmode also fired "rows from two slices at once" during scan
+shift, when the slices' row_valid registers carry scan data. Since commit
+9853d9c the spine's checks are armed by a reset seen at two edges and turned
+off by test mode until the next reset; the flags feed only the assertions,
+so synthesis removes them. Gatesim then passed 24 of 24 on the slice (runs
+S06 and S07). The slice's own modules (window, search control) keep their
+assertions gated by reset alone, since a change there rebuilds the slice;
+they are not in any gate-level run, where the slice is a netlist.

@@ -38,5 +38,37 @@ Commit a85280c, 8 threads.
      - 13,312 after the first pass, still running when this record was
        written
 
-Not run: the end of detailed routing, the final database, GDS, views after
-routing and sign-off.
+After this record was first written, the run went on to the end: detailed
+routing took 2,899 s and ended clean, then the final database, GDS and views
+were written, and `signoff run signoff/ibc_slice.toml` ran on them. Its
+lines, as printed (abridged):
+
+::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  drc          3 of 3 items passed
+  FAIL  electrical   9 of 19 items passed
+        fail slew/func/SS: 57 pins over; worst u_template/g_store[0].u_left_gate/u_icg/SE 0.6696 ns (at most 0.32)
+        fail port_buffers: 13 ports meet logic with no buffer or pad between: scan_out[10], ...
+  FAIL  slack        52 of 54 items passed
+        fail setup/func/SS: -0.014261 ns (at least 0), u_search_ctrl/align_rotate[1]$_DFF_P_/QN to row_data[125]$_SDFF_PN0_/D
+  FAIL  gatesim      0 of 24 items passed
+        fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: ibc_job_ctrl.sv:275: Assertion failed ... row outside a block
+  FAIL  rtl          5 of 6 items passed
+        fail registers: 122 of 6103 registers' next states differ from the RTL: u_search_ctrl.base_q[0], ...
+
+Diagnosis, each read from the reports named in the lines:
+
+- The clock gates' test enables hang straight on the test_mode port, which
+  the resizer leaves alone, so 41 SE pins saw 0.67 ns of slew. Run S05 gives
+  test_mode a placed buffer tree as scan_en has.
+- The last flop of each chain drove scan_out and logic on one net. Run S05
+  gives every scan_out its own buffer.
+- The rtl check compared registers behind the synthesized clock gates with
+  test_mode free; the gates' test enable is on test_mode from synthesis
+  on, so the configuration now holds test_mode at 0 for that comparison
+  (an [[inserted]] entry at the synthesis stage).
+- The gate-level failures were the spine's RTL assertions firing from a
+  random start before the first reset; see run S06.

@@ -39,6 +39,7 @@ flow_checks() {
   step top_flow make views-slice ci-flow-top SLICE_VIEW_STAGE=3_3_place TOP_THREADS=8 THREADS=8
   step top_early signoff run signoff/ibc_top.toml --early build/top/3_4_place.odb --out "$out/top_early"
   step collar_proof make collar-proof
+  step scan_in_proof make scan-in-proof SCAN_IN_DB=build/slice/3_3_place.odb
   step scan_sim make scan-sim
   step targets_placed make targets-placed
 }

@@ -64,10 +64,82 @@ name in this folder.
    * - S04
      - slice
      - a85280c (RTL 749ee54)
-     - detailed route, not finished
-     - -7.9 at global route
-     - -0.016
-     - -1.3 at FF
+     - final and GDS, then sign-off
+     - -14.3 at sign-off
+     - -0.026
+     - passed at sign-off
      - 0
-     - 13,312 after the first pass
+     - 0
+     - 6,962.3
+   * - S05
+     - slice
+     - between a85280c and 663b99e, not committed
+     - final and GDS, sign-off cut short
+     - passed at sign-off
+     - 0
+     - passed at sign-off
+     - 0
+     - 0
+     - not recorded
+   * - S06
+     - slice
+     - 663b99e (RTL 749ee54)
+     - final, GDS and a full sign-off run
+     - -9.8 at sign-off (one endpoint)
+     - -0.010
+     - +4.1 at sign-off
+     - 0
+     - 0
+     - 6,982.8
+   * - S07
+     - slice
+     - cda6894 (S06 with the ECO stage)
+     - SIGNOFF PASS
+     - +12.7 at sign-off
+     - 0
+     - +4.1 at sign-off
+     - 0
+     - 0
+     - 6,982.8
+   * - T02
+     - top
+     - 835b049 (RTL 9853d9c)
+     - global route, stopped in detailed route
+     - -52.8 at global route
+     - -0.232
+     - +9.3 at FF, global route
+     - 0
      - not measured
+     - 4,148.9
+   * - T03
+     - top
+     - cda6894 (RTL 9853d9c)
+     - final and GDS, full sign-off run
+     - -12.3 at sign-off
+     - -0.138
+     - -1.3 at sign-off
+     - 0
+     - 0
+     - 4,165.1
+   * - T04
+     - top
+     - T03 with the ECO stage (commit below)
+     - final and GDS, sign-off without drc
+     - see its record
+     - 
+     - 
+     - 0
+     - 0
+     - 4,165.1
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9853d9c, the RTL of runs S07, T03 and T04. From
+there on, an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit. One such change is already known: the
+slice's own assertions (window and search control) still fire at time 0 in
+the top's gate-level runs, where the slices are simulated as RTL (run T03).
+Arming them as the spine's are arming changes the synthesized slice netlist
+(a trial gave a different netlist), so it waits for the next slice rebuild.
+

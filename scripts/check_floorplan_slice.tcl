@@ -40,7 +40,8 @@ foreach inst [$block getInsts] {
     set sram_area [expr {$sram_area + $area}]
   } else {
     lappend cells $inst
-    if {![string match TAPCELL* [$master getName]]} {
+    # taps and, on a final database, fillers take no part in utilization
+    if {![string match TAPCELL* [$master getName]] && [$master getType] ne "CORE_SPACER"} {
       set cell_area [expr {$cell_area + $area}]
     }
   }

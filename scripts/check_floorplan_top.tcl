@@ -150,13 +150,41 @@ foreach net [$block getNets] {
     }
   }
   if {!$supply && [$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_number} {
-        lappend high_wires [$net getName]
+    set routed 1
+  }
+}
+
+# Routed signal wires are read from the DEF written beside the database, since a net's wire
+# gives no shapes in Tcl: every layer and via name above the top signal layer counts.
+if {[info exists routed]} {
+  set def [file rootname $::env(TOP_BUILD)/$check_db].def
+  if {![file readable $def]} {
+    error "check: routed database without its DEF $def"
+  }
+  set above {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_number} {
+      lappend above [$layer getName]
+    }
+  }
+  set handle [open $def]
+  set in_nets 0
+  set net_name ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    } elseif {$in_nets} {
+      regexp {^- (\S+)} $line -> net_name
+      foreach name $above {
+        if {[regexp "\\m$name\\M" $line]} {
+          lappend high_wires $net_name
+        }
       }
     }
   }
+  close $handle
 }
 set grid_ok 1
 foreach layer $power_layers {

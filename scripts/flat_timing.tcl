@@ -80,6 +80,12 @@ set ::MODE $mode
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/ibc_top.sdc
 
+# The SDC's false path to the slices' scan inputs in func and mbist ends on the slice view's pins.
+# Here they are hierarchical pins, which end no path, so the same paths are named through them.
+if {$mode ne "shift"} {
+  set_false_path -through [get_pins {u_slice_*/scan_in[*]}]
+}
+
 # Inside the slices, the slice's own mode rules: the collar select registers hold the SRAM input
 # muxes (QN is 1 in func, 0 in mbist), and the SRAMs, which have a typical view only, get 10%.
 set collar_select [get_pins -of_objects [get_cells -hierarchical *u_collar*sel_q*] -filter "direction == output"]

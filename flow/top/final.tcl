@@ -1,6 +1,6 @@
 # Final database, DEF, netlist and SPEF of the routed top, with its timing on extracted parasitics
 
-set input_db 5_3_fill.odb
+set input_db 5_4_eco.odb
 set clock_tree_built 1
 source [file dirname [file normalize [info script]]]/load.tcl
 
@@ -21,13 +21,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $build/6_final.v
 
-# The kit has one set of extraction rules, so SS and FF read the same SPEF.
 # The technology LEF gives the cuts no resistance, so extraction alone read the slice's clock
 # insertion delay 40% short of sign-off. Each cut gets the platform's via resistance (ohms), as in
 # the slice's own extraction (flow/slice/settings.tcl).
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
+
+# The kit has one set of extraction rules, so SS and FF read the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef

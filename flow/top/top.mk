@@ -56,14 +56,16 @@ $(eval $(call top_stage,cts,4_1_cts.odb,$(TOP_DIR)/3_4_place.odb))
 $(eval $(call top_stage,cts_repair,4_2_cts_repair.odb,$(TOP_DIR)/4_1_cts.odb $(TOP_FIGURES)))
 $(eval $(call top_stage,hold_shift,4_3_hold_shift.odb,$(TOP_DIR)/4_2_cts_repair.odb $(TOP_FIGURES)))
 
-# global route with its repair, detailed route, filler
+# global route with its repair, detailed route, filler, and an ECO of threshold-voltage swaps
 $(eval $(call top_stage,groute,5_1_grt.odb,$(TOP_DIR)/4_3_hold_shift.odb $(TOP_FIGURES)))
 $(eval $(call top_stage,droute,5_2_route.odb,$(TOP_DIR)/5_1_grt.odb $(TOP_FIGURES)))
 $(eval $(call top_stage,fill,5_3_fill.odb,$(TOP_DIR)/5_2_route.odb))
 
 # final database, DEF, netlist and SPEF, and the routed picture
-$(eval $(call top_stage,final,6_final.odb,$(TOP_DIR)/5_3_fill.odb $(TOP_FIGURES) $(TOP_FLOW)/picture_routed.tcl))
+$(eval $(call top_stage,eco,5_4_eco.odb,$(TOP_DIR)/5_3_fill.odb))
+$(eval $(call top_stage,final,6_final.odb,$(TOP_DIR)/5_4_eco.odb $(TOP_FIGURES) $(TOP_FLOW)/picture_routed.tcl))
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
+	@test -f $@
 
 # GDS: the top's DEF with the kit's cells and the slice's own GDS merged in. The
 # technology file names its LEFs relative to the DEF's folder, so it is written there.

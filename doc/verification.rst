@@ -120,3 +120,30 @@ so synthesis removes them. Gatesim then passed 24 of 24 on the slice (runs
 S06 and S07). The slice's own modules (window, search control) keep their
 assertions gated by reset alone, since a change there rebuilds the slice;
 they are not in any gate-level run, where the slice is a netlist.
+
+Flat timing
+-----------
+
+The top's sign-off times each slice by its Liberty view, so it sees neither
+the paths inside a slice nor how the view differs from the slice's own
+netlist. ``scripts/flat_timing.tcl`` (``make flat-timing``) reads both
+levels' final netlists and each slice copy's SPEF under its instance path,
+the top's SDC in each mode with the clock propagated through both trees, and
+reports every mode at SS and FF, with the paths that cross a slice boundary
+apart. The SDC's false path to the slices' scan inputs in func and mbist is
+named there through the slices' hierarchical pins.
+
+On runs S07 and T04 (``runs/flat_T04`` holds the summary and worst paths),
+setup is met inside both levels and, at SS, missed by
+4.0 ps across the boundary on one path, from a slice's last scan flop to a
+scan_out port, which func mode times against its output budget. Hold at FF misses by up to 32.9 ps on
+1,246 endpoints in func and mbist and 1,123 in shift, all on paths from the
+slices' row registers (and the scan chains that leave the slices) into the
+spine's row FIFO. The top's own sign-off, which times the same paths
+through the slice's FF view (204.6 ps from ``clk`` to ``row_data`` at its
+lightest load), reads at worst -1.3 ps of hold. So the view reads the
+slice's clock-to-output some 30 ps longer than the flat netlist does, and
+the top's hold repair, which also times the view, left these paths short.
+Where the difference comes from (the derates inside the view, or the clock
+arrival it assumes) has not been measured pin by pin yet. This is listed in
+``signoff/pending``.

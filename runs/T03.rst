@@ -134,7 +134,56 @@ Sign-off on T04 without drc, mutants and faults (abridged likewise):
   figures: bench_block16_cycles=479 bench_bist_cycles=2583 die_area_um2=91243 core_area_um2=89931 cell_area_um2=4076.3 wire_length_um=4.5264e+05 power_mw=218.66 period_ns=0.943 setup_slack_ns=
   SIGNOFF FAIL ibc_top (not signed off): 21 passed; failed: gatesim, ir, slack, clocks; not run: mutants, size, frozen, antenna, drc, rebuilt, goals, faults, record
 
-The complete run on T04, with drc and --record, is quoted in the README.
+The complete run on T04, `signoff run signoff/ibc_top.toml --record` at
+commit 5349b94 with signoff/pending in place, took 45 minutes, most of them
+in drc (abridged likewise):
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  size         2 of 2 items passed, 26 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  structure    7 of 7 items passed, 50 s
+  PASS  design       14 of 14 items passed, 63 s
+  PASS  equiv        6 of 6 items passed, 122 s
+  PASS  placement    4 of 4 items passed, 128 s
+  PASS  grid         7 of 7 items passed, 177 s
+  PASS  crossings    4 of 4 items passed, 202 s
+  PASS  parasitics   3 of 3 items passed, 402 s
+  PASS  bench        15 of 15 items passed, 406 s
+  PASS  electrical   19 of 19 items passed, 431 s
+  OPEN  slack        42 of 45 items passed, 433 s
+          fail hold/func/FF: -0.001287 ns (at least 0), u_best_select/pick_valid[3]$_SDFF_PP0_/QN to u_bv_pred/g_entry[6].left_entry[7]$_DFF_P_/SI; 1 of 10759 endpoints miss, by 0.001287 ns in all [open
+          fail hold/mbist/FF: -0.001287 ns (at least 0), u_best_select/pick_valid[3]$_SDFF_PP0_/QN to u_bv_pred/g_entry[6].left_entry[7]$_DFF_P_/SI; 1 of 10759 endpoints miss, by 0.001287 ns in all [ope
+          fail hold/shift/FF: -0.001287 ns (at least 0), u_best_select/pick_valid[3]$_SDFF_PP0_/QN to u_bv_pred/g_entry[6].left_entry[7]$_DFF_P_/SI; 1 of 10841 endpoints miss, by 0.001287 ns in all [ope
+  PASS  corners      14 of 14 items passed, 437 s
+  PASS  coverage     3 of 3 items passed, 438 s
+  PASS  macros       7 of 7 items passed, 469 s
+  PASS  routing      6 of 6 items passed, 629 s
+  OPEN  gatesim      0 of 24 items passed, 629 s
+  PASS  power        3 of 3 items passed, 681 s
+  PASS  exceptions   3 of 3 items passed, 696 s
+  OPEN  clocks       12 of 15 items passed, 696 s
+          fail slew/func/TT: 114.01 ps (at most 60), u_job_ctrl/job_data[180]$_DFF_P_/CLK; 30 of 4872 pins over [open: 114.0 ps at TT (limit 60) on 30 clock pins, run T04: the leaf buffer of u_job_ctrl'
+          fail slew/mbist/TT: 114.01 ps (at most 60), u_job_ctrl/job_data[180]$_DFF_P_/CLK; 30 of 4872 pins over [open: 114.0 ps at TT (limit 60) on 30 clock pins, run T04: the leaf buffer of u_job_ctrl
+          fail slew/shift/TT: 114.01 ps (at most 60), u_job_ctrl/job_data[180]$_DFF_P_/CLK; 30 of 4872 pins over [open: 114.0 ps at TT (limit 60) on 30 clock pins, run T04: the leaf buffer of u_job_ctrl
+  PASS  constrained  26 of 26 items passed, 696 s
+  PASS  sdc          29 of 29 items passed, 700 s
+  PASS  lvs          7 of 7 items passed, 745 s
+  OPEN  ir           0 of 2 items passed, 844 s
+          fail drop/VDD: 2.3567 % (at most 1.5), 16.5 mV at u_slice_nw (72.084, 199.053) [open: 2.36% (limit 1.5% at the top), 16.5 mV over u_slice_nw, run T04: the M8 and M9 grid is fed over the top's 
+          fail drop/VSS: 2.4836 % (at most 1.5), 17.4 mV at u_slice_nw (72.09, 198.669) [open: 2.48% (limit 1.5% at the top), 17.4 mV over u_slice_nw, run T04: as for VDD]
+  PASS  rtl          6 of 6 items passed, 1440 s
+  PASS  mutants      2 of 2 items passed, 1606 s
+  PASS  drc          3 of 3 items passed, 2117 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  faults       4 of 4 items passed, 124 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_block16_cycles=479 bench_bist_cycles=2583 synth_cells=16851 die_area_um2=91243 core_area_um2=89931 cell_area_um2=4076.3 wire_length_um=4.5264e+05 power_mw=218.66 period_ns=0.943 setup_s
+  SIGNOFF OPEN ibc_top (not signed off): 26 passed; open: gatesim, ir, slack, clocks; not applicable: frozen, antenna, rebuilt, record
 
 Flat timing (scripts/flat_timing.tcl, both levels' netlists and SPEF) is
 described in the verification record. Its hold across the slice boundary

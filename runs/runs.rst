@@ -123,14 +123,14 @@ name in this folder.
      - 4,165.1
    * - T04
      - top
-     - T03 with the ECO stage (commit below)
-     - final and GDS, sign-off without drc
-     - see its record
-     - 
-     - 
+     - 5349b94 (T03 with the ECO stage)
+     - SIGNOFF OPEN (gatesim, ir, slack, clocks pending)
+     - +22.5 at sign-off
+     - 0
+     - -1.3 at sign-off (one endpoint)
      - 0
      - 0
-     - 4,165.1
+     - 4,076.3 (sign-off's count)
 
 RTL freeze
 ----------

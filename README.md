@@ -90,6 +90,7 @@ databases, and the project's checks that read placed databases.
 `make final-slice views-slice` builds the slice to GDS and its views for the
 top, `make gds-top` the top to GDS, and `make signoff` does both from a
 clean checkout, then runs the command at both levels, flat timing and the
-project's checks (several hours). `make checks` runs the project's checks on
+project's checks (several hours). It has not been run whole yet: runs S07
+and T04 ran its steps one at a time. `make checks` runs the project's checks on
 built databases. Each stage reruns only when the content of its inputs
 changes. `build/` is local and never committed.

@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the four SRAMs and the cells at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18000

@@ -105,3 +105,9 @@ max = 480
 [[goal]]
 figure = "bench_bist_cycles"
 max = 3000
+
+# Outline at RTL freeze: four slices sized at 53% utilization, the spine and
+# one channel, about 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 92500

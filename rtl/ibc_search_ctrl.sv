@@ -791,8 +791,26 @@ module ibc_search_ctrl
 
   // Protocol checks
 
+`ifndef SYNTHESIS
+  // checks, armed by the first reset: from a random start they would judge
+  // state that no reset has cleared yet. A random start can also leave the
+  // reset register low for one edge, so a reset counts from its second edge.
+  // Scan shift in test mode leaves state that only the next reset clears, so
+  // test mode outside a reset disarms them. Simulation only: synthesis
+  // ignores the checks.
+  logic reset_before = 1'b0;
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_before <= ~rst_n;
+    if (reset_before && !rst_n)
+      checks_armed <= 1'b1;
+    else if (test_mode)
+      checks_armed <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_armed && !test_mode) begin
       a_write_idle : assert (!(wr_valid && (job_valid || job_busy_q || return_active_q || kind_s1_q.pred || kind_s2_q.pred)))
         else $error("window write while a job or a return is active");
       a_job_idle : assert (!(job_valid && (job_busy_q || return_active_q)))
@@ -805,5 +823,6 @@ module ibc_search_ctrl
         else $error("row credit beyond the limit");
     end
   end
+`endif
 
 endmodule

@@ -121,16 +121,18 @@ report-slice: $(SLICE_DIR)/$(SLICE_STAGE).odb
 	  grep -E "^report |^core|^standard|^utilization|^SLVT|^flow" $(SLICE_DIR)/logs/report_$(SLICE_STAGE)_$$mode.log; \
 	done
 
-# Abstract and Liberty views for the top level, one session a corner. They
+# Abstract and Liberty views for the top level: the extraction in a session
+# of its own, then one session a corner that reads its SPEF. They
 # come from the final database once it exists. Until then they come from the
 # repaired tree, so a top build never starts the slice's routing itself.
 SLICE_VIEW_STAGE ?= $(if $(wildcard $(SLICE_DIR)/6_final.odb),6_final,4_3_shift)
 VIEWS := $(SLICE_DIR)/views
-SLICE_VIEW_FILES := $(VIEWS)/ibc_slice.lef $(VIEWS)/ibc_slice_ss.lib $(VIEWS)/ibc_slice_ff.lib $(VIEWS)/ibc_slice_tt.lib
+SLICE_VIEW_FILES := $(VIEWS)/ibc_slice.lef $(VIEWS)/ibc_slice_ss.lib $(VIEWS)/ibc_slice_ff.lib $(VIEWS)/ibc_slice_tt.lib \
+  $(VIEWS)/ibc_slice_cts_ss.lib
 $(eval $(call content_stamp,$(SLICE_DIR)/stamps/views.md5,$(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(SLICE_FLOW)/views.tcl $(SLICE_SETUP)))
 $(SLICE_VIEW_FILES) &: $(SLICE_DIR)/stamps/views.md5
 	@mkdir -p $(VIEWS) $(SLICE_DIR)/logs
-	@for corner in SS FF TT; do \
+	@for corner in extract SS FF TT; do \
 	  $(SLICE_ENV) VIEW_STAGE=$(SLICE_VIEW_STAGE) VIEW_CORNER=$$corner openroad -no_init -threads $(THREADS) -exit \
 	    $(SLICE_FLOW)/views.tcl > $(SLICE_DIR)/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(SLICE_DIR)/logs/views_$$corner.log; exit 1; }; \

@@ -28,15 +28,23 @@ step() {
 final_dbs=(CHECK_SLICE_DB=build/slice/6_final.odb CHECK_TOP_DB=build/top/6_final.odb)
 
 step slice_build make final-slice views-slice THREADS="$threads"
+
+# The slice's sign-off runs beside the top's build, which reads only the slice's views and GDS.
+step slice_signoff signoff run signoff/ibc_slice.toml --record > "$out/slice_signoff.status" 2>&1 &
+slice_signoff=$!
 step top_build make gds-top THREADS="$threads" TOP_THREADS="$threads"
-step slice_signoff signoff run signoff/ibc_slice.toml
+wait $slice_signoff
+cat "$out/slice_signoff.status"
+grep -q "PASS slice_signoff" "$out/slice_signoff.status" || failed+=(slice_signoff)
 grep -E "^SIGNOFF" "$out/slice_signoff.log" || true
-step top_signoff signoff run signoff/ibc_top.toml
+
+step top_signoff signoff run signoff/ibc_top.toml --record
 grep -E "^SIGNOFF" "$out/top_signoff.log" || true
 step flat_timing make flat-timing THREADS="$threads" TOP_THREADS="$threads"
 step xcheck make xcheck
 step scan_sim make scan-sim "${final_dbs[@]}"
 step collar_proof make collar-proof "${final_dbs[@]}"
+step scan_in_proof make scan-in-proof SCAN_IN_DB=build/slice/6_final.odb
 step targets make targets "${final_dbs[@]}" CHECK_SLICE_SPEF=build/slice/views/ibc_slice.spef \
   CHECK_TOP_SPEF=build/top/6_final.spef
 

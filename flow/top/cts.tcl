@@ -1,6 +1,10 @@
 # Top clock tree from the west pin along the channel to the spine, balanced against the slices' insertion delay
 
 set input_db 3_4_place.odb
+
+# The tree builder balances the spine's registers against the slices' mean register arrival, the
+# point that the slice's port budgets count from, rather than against their latest register.
+set slice_clock_tree_view 1
 source [file dirname [file normalize [info script]]]/load.tcl
 
 set block [ord::get_db_block]
@@ -15,7 +19,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # The tree builder reads each slice's insertion delay from the max_clock_tree_path arc of its
-# Liberty view, and clocks the slice pins that much earlier than the spine registers.
+# clock-tree view, and clocks the slice pins that much earlier than the spine registers.
 set_max_transition -clock_path $clock_max_slew [get_clocks clk]
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
@@ -24,6 +28,39 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets
+
+# Leaf buffers to their registers. Registers behind one clock gate can sit far apart (job data
+# goes to the slices both north and south), and the tree builder leaves some leaf buffers at the
+# tree's tap point, 50 um from their registers, which broke the clock slew limit after routing.
+set moved 0
+foreach net [$block getNets] {
+  if {![string match clknet_*leaf* [$net getName]]} continue
+  set driver ""
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {![string match clkload* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {$driver eq "" || ![llength $xs]} continue
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set box [$driver getBBox]
+  set dx [expr {$x - ([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {$y - ([$box yMin] + [$box yMax]) / 2}]
+  if {hypot($dx, $dy) > $clock_leaf_reach * 1000} {
+    lassign [$driver getLocation] left bottom
+    $driver setLocation [expr {$left + $dx}] [expr {$bottom + $dy}]
+    incr moved
+  }
+}
+puts "cts: $moved leaf buffers moved to their registers"
 
 # Clock buffers to legal sites
 detailed_placement

@@ -13,7 +13,11 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set corners [expr {[info exists clock_tree_built] ? $repair_corners : "SS"}]
 if {[llength $corners] == 1} {
   read_timing_views $corners
-  read_liberty $slice_views/ibc_slice_[string tolower $corners].lib
+  if {[info exists slice_clock_tree_view]} {
+    read_liberty $slice_views/ibc_slice_cts_[string tolower $corners].lib
+  } else {
+    read_liberty $slice_views/ibc_slice_[string tolower $corners].lib
+  }
 } else {
   source $asap7_dir/liberty_suppressions.tcl
   define_corners {*}$corners

@@ -32,4 +32,53 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# Every piece of a slice's M6 supply pins is crossed by an M7 strap of its net, away from its ends
+set block [ord::get_db_block]
+set straps [dict create VDD {} VSS {}]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        dict lappend straps $name [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set checked 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "ibc_slice"} continue
+  set bbox [$inst getBBox]
+  set mirrored [expr {[$inst getOrient] in {MY R180}}]
+  foreach name {VDD VSS} {
+    foreach mpin [[$master findMTerm $name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6"} continue
+        if {$mirrored} {
+          set left [expr {[$bbox xMax] - [$box xMax]}]
+          set right [expr {[$bbox xMax] - [$box xMin]}]
+        } else {
+          set left [expr {[$bbox xMin] + [$box xMin]}]
+          set right [expr {[$bbox xMin] + [$box xMax]}]
+        }
+        set crossing 0
+        foreach strap [dict get $straps $name] {
+          lassign $strap strap_left strap_right
+          if {$strap_right > $left && $strap_left < $right} {
+            if {$strap_left < $left + 400 || $strap_right > $right - 400} {
+              error "pdn: an M7 $name strap crosses an end of a supply pin piece of [$inst getName]"
+            }
+            incr crossing
+          }
+        }
+        if {!$crossing} {
+          error "pdn: a $name supply pin piece of [$inst getName] at x [expr {$left / 1000.0}] has no M7 strap"
+        }
+        incr checked
+      }
+    }
+  }
+}
+puts "pdn: $checked slice supply pin pieces, each crossed by an M7 strap"
+
 write_db $build/2_4_pdn.odb

@@ -62,6 +62,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 16
 set clock_cluster_diameter 20
+set clock_leaf_reach 15
 
 # Repair after the tree: setup at SS, hold at FF
 set repair_corners {SS FF}

@@ -8,14 +8,14 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set top_netlist $::env(FLAT_TOP_NETLIST)
-set top_spef $::env(FLAT_TOP_SPEF)
+set stitched_spef $::env(FLAT_STITCHED_SPEF)
 set slice_netlist $::env(FLAT_SLICE_NETLIST)
 set slice_spef $::env(FLAT_SLICE_SPEF)
 set slices {u_slice_nw u_slice_ne u_slice_sw u_slice_se}
 set tag ${mode}_[string tolower $corner]
 
 # A missing input would leave a partial design that still times, so every file must be there.
-foreach file [list $top_netlist $top_spef $slice_netlist $slice_spef] {
+foreach file [list $top_netlist $stitched_spef $slice_netlist $slice_spef] {
   if {![file readable $file] || [file size $file] == 0} {
     error "flat_timing: cannot read $file"
   }
@@ -38,24 +38,34 @@ foreach slice $slices {
 set leaf_count [llength [get_cells -hierarchical -filter "is_hierarchical == 0"]]
 puts "flat_timing: $leaf_count leaf instances"
 
-# Parasitics: the slice's SPEF under each instance path, then the top's
+# Parasitics: the slice's SPEF under each instance path, then the top's with the slice port nets
+# joined in (scripts/stitch_spef.py). The reader files a network under the top net, so a plain top
+# SPEF read last would replace the slice part of every boundary net and drop its slice driver.
 foreach slice $slices {
   read_spef -path $slice $slice_spef
 }
-read_spef $top_spef
+read_spef $stitched_spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count]} {
   error "flat_timing: no parasitic annotation summary"
 }
 set listed {}
+set partial {}
 set section ""
 foreach line [split $annotation \n] {
   if {[regexp {^Found \d+ (\S+)} $line -> section]} continue
-  if {$section eq "unannotated" && [string trim $line] ne ""} {
+  if {[string trim $line] eq ""} continue
+  if {$section eq "unannotated"} {
     lappend listed [string trim $line]
+  } elseif {$section eq "partially" && [regexp {^ (\S+)$} $line -> driver]} {
+    lappend partial [string map {\\ ""} $driver]
   }
+}
+if {[llength $partial] != $partial_count} {
+  error "flat_timing: $partial_count partially annotated drivers counted, [llength $partial] listed"
 }
 
 # Drivers without a load (unread inputs, the tree builder's dummy loads) have no wire to annotate.
@@ -74,6 +84,43 @@ if {[llength $unannotated]} {
   error "flat_timing: [llength $unannotated] loaded drivers without parasitics, [lrange $unannotated 0 4]"
 }
 puts "flat_timing: parasitics on every loaded driver ($count unloaded drivers without)"
+
+# Boundary sample: the wire seen from the driver of each copy's clock and of a few outputs and inputs.
+# Every driver must reach all its loads through the network, the slice's own loads included. The
+# annotation report escapes the dividers in flat names and report_net does not, so both are compared bare.
+set boundary_ports {clk row_data[0] row_data[72] row_data[167] best_cost[0] best_vec[22] wr_data[0] job_data[50]}
+set boundary_failed {}
+set sample [open $out/${tag}_boundary_nets.rpt w]
+puts $sample [format "%-28s %-44s %10s" net driver "wire fF"]
+foreach slice $slices {
+  foreach port $boundary_ports {
+    sta::redirect_string_begin
+    report_net -digits 4 $slice/$port
+    set report [sta::redirect_string_end]
+    if {![regexp {Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?} $report -> wire_low wire_high]
+        || ![regexp {Driver pins\n (\S+) } $report -> driver]} {
+      close $sample
+      error "flat_timing: no wire capacitance or driver in report_net of $slice/$port"
+    }
+    set wire_cap [expr {max($wire_low, $wire_high eq "" ? 0.0 : $wire_high)}]
+    puts $sample [format "%-28s %-44s %10.4f" $slice/$port $driver $wire_cap]
+    if {$wire_cap <= 0.0 || $driver in $partial} {
+      lappend boundary_failed "$slice/$port ($driver, $wire_cap fF)"
+    }
+  }
+}
+close $sample
+if {[llength $boundary_failed]} {
+  puts "flat_timing: [llength $boundary_failed] of [expr {[llength $slices] * [llength $boundary_ports]}]\
+ sampled boundary nets lack wire or loads in their driver's network, [lrange $boundary_failed 0 4]"
+}
+if {$partial_count} {
+  puts "flat_timing: $partial_count drivers whose network misses some loads, [lrange $partial 0 4]"
+}
+if {[llength $boundary_failed] || $partial_count} {
+  error "flat_timing: boundary parasitics incomplete, see $out/${tag}_boundary_nets.rpt"
+}
+puts "flat_timing: [llength $slices] copies x [llength $boundary_ports] boundary nets carry wire from their drivers"
 
 # Constraints: the top's SDC in this mode, with the clock propagated through both trees
 set ::MODE $mode

@@ -94,11 +94,15 @@ $(FLAT_DIR)/ibc_slice.v $(FLAT_DIR)/ibc_slice.spef &: $(FLAT_SLICE_DB) $(TOP_FLO
 	FLAT_DIR=$(FLAT_DIR) FLAT_SLICE_DB=$(FLAT_SLICE_DB) openroad -no_init -threads $(TOP_THREADS) -exit \
 	  $(TOP_FLOW)/extract_slice.tcl > $(FLAT_DIR)/extract_slice.log 2>&1 || { tail -20 $(FLAT_DIR)/extract_slice.log; exit 1; }
 
-flat-timing: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(FLAT_DIR)/ibc_slice.v $(FLAT_DIR)/ibc_slice.spef
+# Top SPEF with the slice port nets joined in at the slice pins, so boundary nets keep both levels' wire
+$(FLAT_DIR)/ibc_top_stitched.spef: $(TOP_DIR)/6_final.spef $(FLAT_DIR)/ibc_slice.spef scripts/stitch_spef.py
+	python3 scripts/stitch_spef.py --top $(TOP_DIR)/6_final.spef --slice $(FLAT_DIR)/ibc_slice.spef --out $@
+
+flat-timing: $(TOP_DIR)/6_final.v $(FLAT_DIR)/ibc_top_stitched.spef $(FLAT_DIR)/ibc_slice.v $(FLAT_DIR)/ibc_slice.spef
 	@rm -f $(FLAT_DIR)/summary.txt
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR) \
-	  FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_TOP_SPEF=$(TOP_DIR)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_STITCHED_SPEF=$(FLAT_DIR)/ibc_top_stitched.spef \
 	  FLAT_SLICE_NETLIST=$(FLAT_DIR)/ibc_slice.v FLAT_SLICE_SPEF=$(FLAT_DIR)/ibc_slice.spef \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 & \
 	done; done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \

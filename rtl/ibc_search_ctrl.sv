@@ -791,13 +791,12 @@ module ibc_search_ctrl
 
   // Protocol checks
 
-`ifndef SYNTHESIS
   // checks, armed by the first reset: from a random start they would judge
   // state that no reset has cleared yet. A random start can also leave the
   // reset register low for one edge, so a reset counts from its second edge.
   // Scan shift in test mode leaves state that only the next reset clears, so
-  // test mode outside a reset disarms them. Simulation only: synthesis
-  // ignores the checks.
+  // test mode outside a reset disarms them.
+  // The flags feed only the checks, so synthesis removes them with them.
   logic reset_before = 1'b0;
   logic checks_armed = 1'b0;
 
@@ -823,6 +822,5 @@ module ibc_search_ctrl
         else $error("row credit beyond the limit");
     end
   end
-`endif
 
 endmodule

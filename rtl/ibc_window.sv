@@ -51,13 +51,12 @@ module ibc_window
   assign wr_mem_addr = {wr_addr[9:4], wr_addr[3:2]};
   assign func_wdata = {{(MEM_BITS-WORD_BITS){1'b0}}, wr_data};
 
-`ifndef SYNTHESIS
   // checks, armed by the first reset: from a random start they would judge
   // state that no reset has cleared yet. A random start can also leave the
   // reset register low for one edge, so a reset counts from its second edge.
   // Scan shift in test mode leaves state that only the next reset clears, so
-  // test mode outside a reset disarms them. Simulation only: synthesis
-  // ignores the checks.
+  // test mode outside a reset disarms them.
+  // The flags feed only the checks, so synthesis removes them with them.
   logic reset_before = 1'b0;
   logic checks_armed = 1'b0;
 
@@ -68,7 +67,6 @@ module ibc_window
     else if (test_mode)
       checks_armed <= 1'b0;
   end
-`endif
 
   // read decode and functional macro inputs
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -89,14 +87,12 @@ module ibc_window
     assign func_addr[bank] = wr_hit ? wr_mem_addr : rd_mem_addr;
     assign rd_data[bank*WORD_BITS +: WORD_BITS] = read_data[bank][WORD_BITS-1:0];
 
-`ifndef SYNTHESIS
     always @(posedge clk) begin
       if (rst_n && checks_armed && !test_mode) begin
         a_write_read : assert (!(wr_hit && rd_valid))
           else $error("window write and read on SRAM %0d in one cycle", bank);
       end
     end
-`endif
   end
 
   // collars and macros

@@ -8,7 +8,7 @@ CHECK_SLICE_SPEF ?=
 CHECK_TOP_SPEF ?=
 CHECK_TIMEOUT ?= 900
 
-.PHONY: checks xcheck scan-sim collar-proof scan-in-proof targets targets-placed test-note-tables
+.PHONY: checks xcheck scan-sim collar-proof scan-in-proof targets targets-placed test-note-tables bist-netlist
 
 checks: xcheck scan-sim collar-proof scan-in-proof targets
 
@@ -55,3 +55,8 @@ scan-in-proof:
 	  openroad -no_init -threads 1 -exit scripts/scan_in_proof.tcl > build/checks/scan_in_proof.log 2>&1 \
 	  || { grep -E "^scan_in|Error" build/checks/scan_in_proof.log | tail -20; echo "scan-in-proof: FAIL"; exit 1; }
 	@grep "^scan_in" build/checks/scan_in_proof.log
+
+# BIST, clean and with failing macros, on the final netlists of both levels
+BIST_NETLIST_OUT ?= build/checks/bist_netlist
+bist-netlist:
+	BIST_NETLIST_OUT=$(BIST_NETLIST_OUT) BIST_NETLIST_TIMEOUT=$(CHECK_TIMEOUT) scripts/bist_netlist.sh

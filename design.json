@@ -33,7 +33,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=bist",
+      "+test=bist_fail",
       "+test=stalls",
       "+test=reset",
       "+test=regs",

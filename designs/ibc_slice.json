@@ -48,7 +48,7 @@
     "instance": "dut.u_slice_nw",
     "plusargs": [
       "+test=workload",
-      "+test=bist",
+      "+test=bist_fail",
       "+test=stalls",
       "+test=reset",
       "+test=regs",

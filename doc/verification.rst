@@ -11,8 +11,21 @@ were written apart from the RTL.
 Besides each beat, the bench checks in every cycle that a valid is never
 withdrawn before its beat is taken, that data holds while valid is low, that
 readies and valids follow the reset and test rules, and that ``ref_out`` is
-``ref_in`` of two cycles before (0 in test mode). A watchdog ends a run that
-hangs.
+``ref_in`` of two cycles before (0 in test mode). It also checks that no
+SRAM is accessed once 16 cycles have passed since the last transfer, twice
+the reset length in which the specification has every pipeline clear. A
+watchdog ends a run that hangs.
+
+The SRAMs are simulated by our own model of the kit's macro
+(``tests/fakeram_256x128.v``), which writes plainly where the kit's model ORs
+the new word into the old one. Its package ``ibc_sram_sim`` lets the bench
+plant faults in a chosen macro and read each macro's access and write counts.
+The bench talks to the model only through that package and never through the
+design's hierarchy. Each model instance finds its macro number from its own
+instance path (``u_slice_nw`` and ``u_sram2`` give 2), so the same file
+serves the RTL, the synthesized and the routed netlists. Sign-off builds
+every bench with it through the ``model`` key of the fakeram ``[[macro]]``
+entry of both configurations.
 
 Runs
 ----
@@ -25,14 +38,15 @@ Runs
    * - ``workload``
      - template and block-copy blocks of every size with window and map
        updates; prints ``block16_cycles`` and gives the activity for power
-   * - ``bist``
-     - BIST from idle; prints ``bist_cycles``; the map is clear afterwards;
-       ``ref_out`` keeps passing during BIST
+   * - ``bist_fail``
+     - the steps of ``bist``, then the SRAM numbering and access counts, and
+       BIST with failing macros (see below)
    * - ``stalls`` (two seeds)
      - random back-pressure on ``pred``, ``bv`` and ``rsp``
    * - ``reset`` (two seeds)
      - reset at 8 cycles in a search, a row return, BIST and a word burst,
-       from a random start, with an access in the first cycle after
+       from a random start, with an access in the first cycle after; the map
+       after a reset that followed a map write over every unit
    * - ``regs``
      - register reads and writes, read-only and unmapped addresses,
        undefined opcodes
@@ -52,7 +66,115 @@ Runs
      - sweeps that put a clear or set unit under every position slot and
        every unit row and column of every slice
 
-The design review table names the run that covers each finding.
+The ``bist`` run (BIST from idle, prints ``bist_cycles``, the map is clear
+afterwards, also behind a map write over every unit, ``ref_out`` keeps
+passing during BIST) is no longer listed on its own, because sign-off takes
+twelve runs at most. It still runs as ``+test=bist``. The design review
+table names the run that covers each finding.
+
+SRAM faults and access counts
+-----------------------------
+
+A fault sits in one macro, numbered 4k + m for SRAM m of slice k as
+``BIST_RESULT`` numbers them (interface document, Registers). The model
+applies it on every access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - what the macro does
+   * - ``stuck0``, ``stuck1``
+     - the chosen bit reads as 0 or 1, at one address or at every address
+   * - ``coupling``
+     - a write that takes the chosen bit of one word from 0 to 1 inverts the
+       same bit of the next word (an inversion coupling fault)
+
+For a BIST, the bench expects ``BIST_RESULT`` as the interface document gives
+it: bit 4k + m set for each macro that holds a fault, bit 16 when any is set,
+bit 17 for done. It expects the same value in the ``rsp`` beat and in a
+``REG_READ`` of ``BIST_RESULT`` afterwards, and the beat within 3,000 cycles
+of the packet's acceptance (specification, BIST). After a reset the register
+reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``bist_fail_each``
+     - every one of the 16 macros failing alone, the three kinds in turn,
+       at a random bit and address
+   * - ``bist_fail_pairs``
+     - three pairs of macros in one slice and three in two slices, then all
+       16 at once, then a clean BIST, which must clear the fail bits
+   * - ``bist_fail_reset``
+     - a failing BIST and then a reset at 8 cycles, and a reset in the last
+       third of a failing BIST; each time ``BIST_RESULT`` must read 0 and the
+       next BIST, with the faults removed, must be clean
+   * - ``bist_once``
+     - one BIST from idle and a read of ``BIST_RESULT``, with the fault given
+       by plusargs, if any
+   * - ``bist_fail``
+     - the ``bist`` steps, the numbering and access counts below, then
+       ``bist_fail_each``, ``bist_fail_pairs`` and ``bist_fail_reset``, and a
+       search on a republished window
+
+A fault can also be set for a whole run by plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - values
+   * - ``+fail_slice``
+     - ``nw``, ``ne``, ``sw``, ``se`` or 0 to 3
+   * - ``+fail_sram``
+     - 0 to 3 (default 0)
+   * - ``+fail_bit``
+     - 0 to 127 (default 0)
+   * - ``+fail_kind``
+     - ``stuck0``, ``stuck1`` (default) or ``coupling``
+   * - ``+fail_address``
+     - 0 to 255; without it a stuck bit is stuck at every address and a
+       coupling fault starts at word 0
+   * - ``+bist_expect_flip``
+     - a hex mask that is XORed into every expected ``BIST_RESULT``; only
+       for showing that the runs fail on a wrong expectation
+
+The access counts come from the specification's operations. The
+specification states a count only for BIST (10 x 256 = 2,560 operations) and,
+for a 16x16 TM block, the cycles of the template load (8) and of the search
+(440). The rest we derive from the same sections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - expected accesses
+     - derived from
+   * - one window word of row r and word column w
+     - one write in SRAM (w + r) mod 4 of every slice, at address 4r + w/4,
+       and none in the other SRAMs
+     - specification, Window
+   * - one block of height H, in each SRAM of slice k
+     - 4 + H/4 template reads, then (H + 4) reads for each group of
+       ``NUM_COLUMNS`` positions of each of the slice's rows (2 rows of 11
+       groups for TM, 3 or 2 rows of 2 groups for BC), plus H in the slice
+       that returns the rows; 448 and 464 for a 16x16 TM block
+     - specification, Search schedule in a slice and Cycle budget of a
+       16x16 TM block; every read cycle reads one word in each SRAM
+       (Window)
+   * - one BIST from idle
+     - 2,560 in every macro
+     - specification, BIST
+   * - an idle design, 16 cycles after the last transfer
+     - none
+     - the operations above are the only ones that use the SRAMs
+
+``bist_fail`` checks the first two on eight words and four blocks (TM 16x16
+and 4x8, BC 8x8 and 16x4), every BIST checks the third, and every run checks
+the fourth.
 
 Results
 -------
@@ -65,6 +187,40 @@ the BIST controller's fail branch, which need a failing SRAM. Mutants: 30 of
 30 caught over all modules, 16 of 20 in control logic. At the slice level
 (``signoff/ibc_slice.toml``, the same bench through ``dut.u_slice_nw``) 27 of
 30 and 16 of 20.
+
+With the fault runs, on commit c62d269 with this bench and the SRAM model
+named in both configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``ibc_top``, ``--only bench``
+     - 12 of 12 runs pass, ``bench_block16_cycles`` 479,
+       ``bench_bist_cycles`` 2,583; ``bist_fail`` takes 88,773 cycles and
+       every one of its 31 BIST results arrives after 2,583 cycles
+   * - ``ibc_top``, ``--only coverage``
+     - 99.90% of lines (1,025 of 1,026) and 99.78% of branches (444 of
+       445); the one item not reached is the ``default`` arm of the BIST
+       controller's state ``case``, which no state code reaches
+   * - ``ibc_top``, ``--only mutants``
+     - 30 of 30 caught over all modules, 16 of 20 in control logic, with the
+       four survivors below
+   * - ``ibc_slice``, ``--only mutants``
+     - 29 of 30 caught over all modules (one more proved equivalent), 17 of
+       20 in control logic
+   * - ``ibc_slice``, ``--only gatesim``
+     - 24 of 24: all 12 runs, ``bist_fail`` among them, on the synthesized
+       and the routed slice netlist from three random starts and all ones
+   * - ``make bist-netlist``
+     - passes, see BIST on the netlist
+
+We showed that the new runs fail on a wrong expectation: with
+``+bist_expect_flip=000004``, ``010000``, ``000100`` and ``020000``,
+``bist_fail``, ``bist_fail_each``, ``bist_fail_pairs`` and
+``bist_fail_reset`` each end in BENCH FAIL at their first BIST
+(for example "rsp: got a0030001, expected a0020001").
 
 Surviving mutants
 -----------------
@@ -93,17 +249,86 @@ the same. No formal proof was run.
        select changes, and BIST overwrites it. The response comes one cycle
        sooner, which the specification leaves free within 3,000 cycles
 
-Seven slice-level survivors have only a first judgement and no checked
-argument: the collar fail bit (needs a failing SRAM), three read clock gate
-or chip enable mutants that look like power only, a job accepted while busy
-(which the spine never sends), ``width_code_q`` loading early, and a map
-write to one row landing a cycle late.
+The seven survivors of the earlier slice-level run now stand as follows.
+The evidence for the four that survive is a comparison of every output port
+of ``ibc_top`` and of each slice, cycle by cycle, in all 12 runs of the
+slice's list, with and without the mutant. It used the mutated slice of the
+mutant run and a copy of the bench, kept out of the project, that prints a
+checksum of the ports in every cycle. No formal proof was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - now
+     - why, and the evidence
+   * - collar 1's ``clear_q`` inverted, so its fail bit never stays set
+     - caught by ``bist_fail``
+     - a fault in SRAM 1 of any slice must set its bit in ``BIST_RESULT``
+   * - chip enable of SRAM 0 stuck at 1
+     - caught by ``regs``
+     - the SRAM is accessed in idle cycles; ``bist_fail``'s block and BIST
+       counts see it too
+   * - map row 10's write enable on ``!map_valid`` (a map write lands a
+       cycle late)
+     - caught by ``reset``
+     - the row also reloads the last map write after a reset or BIST has
+       cleared the map, so a search whose positions all touch row 10 finds
+       some where it must fall back
+   * - read gate of SRAM 2 with its test enable inverted
+     - survives
+     - In functional mode the read register is then clocked in every cycle
+       instead of after an access, and in test mode only after an access.
+       Its value is used only in the cycle after an access (the tag pipeline
+       loads template, segment and row from a read two cycles earlier, the
+       collar compares two cycles after a BIST read), so the extra loads
+       change nothing; test mode shows only in what scan would capture, and
+       sign-off holds ``test_mode`` at 0 for the slice. The comparison shows
+       no difference in any port in any run.
+   * - read gate enable (``access_q``) of SRAM 0 stuck at 1
+     - survives
+     - The same extra loads in functional mode. The comparison shows the
+       same ports, except the slices' ``row_data`` in two cycles of
+       ``testmode`` with ``test_mode`` high, when the row register takes
+       what the read register loaded after an idle cycle. ``ibc_top``'s
+       ports do not change.
+   * - a job accepted while the slice is busy
+     - survives
+     - The spine dispatches a job only for a block packet, and takes the
+       next packet only after the block's rows and vector are transferred
+       (interface document, Ordering and shared resources), while the
+       slice's busy flag falls with its ``best_valid``. No input of
+       ``ibc_top`` can send a job to a busy slice, and the slice's
+       ``a_job_idle`` assertion checks this in every RTL run. The comparison
+       shows the same ports from the first reset on. Before it, in the
+       random start, the slices' outputs differ in cycles 1 and 5, and in
+       ``stalls`` with seed 2 a data output of ``ibc_top`` keeps that
+       difference until its first beat, a value the interface document
+       leaves undefined.
+   * - ``width_code_q`` loads in every cycle
+     - survives
+     - It then follows the job pin register, which changes only when the
+       spine dispatches a job (its ``job_data`` sits behind a clock gate
+       enabled by the dispatch, and ``job_valid`` rises at the same edge),
+       and every dispatched job is accepted. The register is read only
+       while a job runs. The comparison shows no difference in any port in
+       any run.
+
+For the clock gate and chip enable mutants we count what the specification
+lets us derive (see SRAM faults and access counts). It states no count of
+read register loads; from Search schedule in a slice ("after the SRAM read
+and the read register") we would expect one load for each access. The bench
+does not count them, because the read clock reaches no port and no model
+that the bench can read: sign-off builds the kit's clock gate from its
+Liberty and takes models of our own only for our own cells.
 
 Not checked
 -----------
 
-The BIST fail path is not reached, because the bench cannot make an SRAM
-fail without reaching inside the design.
+Faults are stuck bits and one coupling kind, one bit per macro. Address
+decoder faults, faults on the read data wires and faults in a collar itself
+are not planted. The idle access check takes 16 cycles after the last
+transfer as the time in which every pipeline has written its last word.
 
 Gate-level simulation
 ---------------------
@@ -120,6 +345,47 @@ so synthesis removes them. Gatesim then passed 24 of 24 on the slice (runs
 S06 and S07). The slice's own modules (window, search control) keep their
 assertions gated by reset alone, since a change there rebuilds the slice;
 they are not in any gate-level run, where the slice is a netlist.
+
+BIST on the netlist
+-------------------
+
+``scripts/bist_netlist.sh`` (``make bist-netlist``) runs the bench's BIST on
+the final netlists of both levels together: ``build/top/6_final.v`` for the
+spine and the routed slice, written from ``build/slice/6_final.odb`` without
+its physical-only cells, as all four slice copies. Cell models come from the
+kit's Liberty as in the scan simulation, with our clock gate and SRAM models.
+It runs ``bist_once`` clean and with a stuck-at-0 bit in SRAM 1 of
+``u_slice_sw`` (both set by ``BIST_NETLIST_*`` variables), and
+``bist_fail_each``. It fails unless every run ends in BENCH PASS, every
+``BIST_RESULT`` equals the value that the script works out from the fault
+itself (0x020000 clean, 0x030000 with bit 4k + m otherwise) and every result
+arrives within 3,000 cycles. Outputs go to ``build/checks/bist_netlist`` or
+``BIST_NETLIST_OUT``.
+
+On the current databases (runs S07 and T04) it passes in about five minutes,
+four of them spent building the bench: 18 BISTs, each result after 2,583
+cycles. With ``BIST_NETLIST_CLEAN_ARGS="+fail_slice=ne +fail_sram=3
++fail_bit=5 +fail_kind=stuck1"`` the clean run carries a failing macro, and
+the script fails with "clean: BIST 1: result 030080, expected 020000".
+
+Where a fault can be planted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - faults
+   * - RTL: sign-off's bench, coverage and mutants at both levels
+     - yes
+   * - sign-off's gatesim of ``ibc_slice`` (the slice as its synthesized or
+       routed netlist)
+     - yes, the macro instances keep ``u_sram<m>`` in their names
+   * - sign-off's gatesim of ``ibc_top`` (the slices as RTL)
+     - yes by the same instance names, not yet run with these benches
+   * - ``make bist-netlist`` (both final netlists)
+     - yes
+   * - ``make xcheck`` and ``make scan-sim`` (Icarus)
+     - the model counts accesses there too, but these benches plant no fault
 
 Flat timing
 -----------

@@ -8,6 +8,7 @@ gds = "build/slice/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+model = "tests/fakeram_256x128.v"
 
 [[mode]]
 name = "func"

@@ -9,6 +9,7 @@ gds = "build/top/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+model = "tests/fakeram_256x128.v"
 
 [[macro]]
 name = "ibc_slice"

@@ -17,6 +17,10 @@ module ibc_tb;
   localparam int PROGRESS_LIMIT = 6000;
   localparam int CYCLE_LIMIT = 120000;
   localparam int ERROR_LIMIT = 10;
+  // Cycles after the last transfer by which every pipeline behind a port
+  // has written its last word, twice the minimum reset length
+  localparam int DRAIN_CYCLES = 16;
+  localparam int MACROS = 16;
 
   localparam int PRED = 0;
   localparam int BV = 1;
@@ -153,12 +157,26 @@ module ibc_tb;
   int resets_applied = 0;
   int last_progress = 0;
 
+  // SRAM faults planted through the memory model, and its access counts
+  logic [MACROS-1:0] failing_macros = '0;
+  logic [REG_BITS-1:0] bist_expected = '0;
+  logic [REG_BITS-1:0] bist_expect_flip = '0;
+  int bists_reported = 0;
+  int bist_latest_cycles = 0;
+  int idle_cycles = 0;
+  int last_transfer = 0;
+  int accesses_before = 0;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     model = new();
     traffic = new(model);
     traffic.set_seed(seed);
+    ibc_sram_sim::clear_faults();
+    ibc_sram_sim::clear_counts();
+    plant_plusarg_fault();
+    void'($value$plusargs("bist_expect_flip=%h", bist_expect_flip));
   end
 
   // Verdict
@@ -171,7 +189,7 @@ module ibc_tb;
              test_name, seed, cycle, commands_taken, words_taken, blocks_done, fallbacks_done, rows_taken, responses_taken, resets_applied);
     if (test_name == "workload" && block16_cycles >= 0)
       $display("FIGURE block16_cycles %0d", block16_cycles);
-    if (test_name == "bist" && bist_cycles >= 0)
+    if ((test_name == "bist" || test_name == "bist_fail") && bist_cycles >= 0)
       $display("FIGURE bist_cycles %0d", bist_cycles);
     if (errors == 0)
       $display("BENCH PASS");
@@ -273,6 +291,7 @@ module ibc_tb;
       fail($sformatf("rsp_valid with no response due: %h", rsp_data));
     if (bist_open && rsp_valid && !bist_result_seen) begin
       bist_result_seen = 1;
+      bist_latest_cycles = cycle - bist_accept_cycle;
       if (cycle - bist_accept_cycle > BIST_LIMIT)
         fail($sformatf("BIST result after %0d cycles", cycle - bist_accept_cycle));
       if (bist_cycles < 0)
@@ -328,7 +347,10 @@ module ibc_tb;
       RESPONSE_RSP:
         expected_rsp.push_back(response.rsp_data);
       RESPONSE_BIST: begin
-        expected_rsp.push_back(response.rsp_data);
+        // BIST_RESULT: fail bit of macro 4k + m, any fail, done
+        bist_expected = {6'b0, 1'b1, |failing_macros, failing_macros} ^ bist_expect_flip;
+        model.bist_result = bist_expected;
+        expected_rsp.push_back({4'hA, 4'h0, bist_expected});
         bist_open = 1;
         bist_result_seen = 0;
         bist_accept_cycle = cycle;
@@ -408,10 +430,89 @@ module ibc_tb;
     responses_taken++;
     if (expected_rsp.size() == 0)
       return;
+    if (bist_open && rsp_data[31:28] == 4'hA) begin
+      bists_reported++;
+      $display("bist %0d: result %06h, expected %06h, %0d cycles", bists_reported, rsp_data[23:0], expected_rsp[0][23:0],
+               bist_latest_cycles);
+    end
     if (rsp_data !== expected_rsp[0])
       fail($sformatf("rsp: got %h, expected %h", rsp_data, expected_rsp[0]));
     void'(expected_rsp.pop_front());
     bist_open = 0;
+  endfunction
+
+  // SRAM faults
+
+  function automatic void plant_fault(int macro, ibc_sram_sim::fault_kind_t kind, int bit_index, int address);
+    ibc_sram_sim::plant(macro, kind, bit_index, address);
+    failing_macros[macro] = 1'b1;
+  endfunction
+
+  function automatic void remove_faults();
+    ibc_sram_sim::clear_faults();
+    failing_macros = '0;
+  endfunction
+
+  // +fail_slice=nw, ne, sw, se (or 0 to 3), +fail_sram=0 to 3, +fail_bit=0
+  // to 127, +fail_kind=stuck0, stuck1 or coupling, +fail_address=0 to 255.
+  // A stuck bit without an address is stuck at every address.
+  function automatic void plant_plusarg_fault();
+    string slice_name;
+    string kind_name;
+    string names[4];
+    int slice;
+    int sram;
+    int bit_index;
+    int address;
+    ibc_sram_sim::fault_kind_t kind;
+    names = '{"nw", "ne", "sw", "se"};
+    if (!$value$plusargs("fail_slice=%s", slice_name))
+      return;
+    slice = -1;
+    for (int k = 0; k < 4; k++)
+      if (slice_name == names[k] || slice_name == $sformatf("%0d", k))
+        slice = k;
+    sram = 0;
+    bit_index = 0;
+    address = -1;
+    kind_name = "stuck1";
+    void'($value$plusargs("fail_sram=%d", sram));
+    void'($value$plusargs("fail_bit=%d", bit_index));
+    void'($value$plusargs("fail_address=%d", address));
+    void'($value$plusargs("fail_kind=%s", kind_name));
+    kind = ibc_sram_sim::FAULT_NONE;
+    if (kind_name == "stuck0")
+      kind = ibc_sram_sim::FAULT_STUCK_0;
+    else if (kind_name == "stuck1")
+      kind = ibc_sram_sim::FAULT_STUCK_1;
+    else if (kind_name == "coupling")
+      kind = ibc_sram_sim::FAULT_COUPLING;
+    if (kind == ibc_sram_sim::FAULT_COUPLING && address < 0)
+      address = 0;
+    if (slice < 0 || sram < 0 || sram > 3 || bit_index < 0 || bit_index > 127 || address > 255
+        || kind == ibc_sram_sim::FAULT_NONE) begin
+      fail($sformatf("bad fault plusargs: slice %s, SRAM %0d, bit %0d, kind %s, address %0d",
+                     slice_name, sram, bit_index, kind_name, address));
+      return;
+    end
+    plant_fault(4 * slice + sram, kind, bit_index, address);
+    $display("fault: %s in SRAM %0d of u_slice_%s (macro %0d), bit %0d, address %0d",
+             kind_name, sram, names[slice], 4 * slice + sram, bit_index, address);
+  endfunction
+
+  // No SRAM access once the design has drained
+  function automatic void check_idle_accesses();
+    int total;
+    total = 0;
+    for (int macro = 0; macro < MACROS; macro++)
+      total += ibc_sram_sim::accesses[macro];
+    if (idle && rst_n && !test_mode && reset_seen && judged && cycle != last_transfer)
+      idle_cycles++;
+    else
+      idle_cycles = 0;
+    if (idle_cycles > DRAIN_CYCLES && total != accesses_before)
+      fail($sformatf("%0d SRAM accesses in an idle cycle", total - accesses_before));
+    accesses_before = total;
   endfunction
 
   function automatic bit ready_now(int which);
@@ -522,8 +623,10 @@ module ibc_tb;
     end
     cmd_taken_before = cmd_take;
     cmd_ready_before = cmd_ready;
-    if (cmd_take || rec_take || pred_take || bv_take || rsp_take)
+    if (cmd_take || rec_take || pred_take || bv_take || rsp_take) begin
       last_progress = cycle;
+      last_transfer = cycle;
+    end
   endfunction
 
   // Every input changes at the falling edge. The outputs seen there follow
@@ -548,6 +651,7 @@ module ibc_tb;
     idle = !busy();
     if (idle)
       last_progress = cycle;
+    check_idle_accesses();
     ->cycle_done;
   end
 
@@ -743,6 +847,10 @@ module ibc_tb;
     traffic.send(traffic.tm_packet(4, 8, 8, 4, -30, -12));
     traffic.send(traffic.read_packet(REG_BIST_RESULT));
     wait_until_idle();
+
+    // the map after BIST, behind a last map write that covered every unit
+    stale_map_row(traffic.random_range(1, 7), 1);
+    stale_map_row(traffic.random_range(8, 14), 1);
   endtask
 
   // Random back-pressure on every output, gaps on every input
@@ -859,6 +967,10 @@ module ibc_tb;
     reset_with_access();
     stall_percent[RSP] = 0;
     check_reset_state();
+
+    // the map after a reset, behind a last map write that covered every unit
+    for (int unit_row = 1; unit_row < UNIT_ROWS - 1; unit_row++)
+      stale_map_row(unit_row, 0);
   endtask
 
   // Configuration registers and undefined opcodes
@@ -1537,6 +1649,229 @@ module ibc_tb;
     wait_until_idle();
   endtask
 
+  // BIST with faults
+
+  // One BIST and a read of BIST_RESULT. From idle, March C- makes exactly
+  // 2,560 accesses in every SRAM.
+  task automatic bist_and_read();
+    int start[MACROS];
+    wait_until_idle();
+    tick(DRAIN_CYCLES);
+    for (int macro = 0; macro < MACROS; macro++)
+      start[macro] = ibc_sram_sim::accesses[macro];
+    traffic.send(traffic.random_packet(OP_BIST_START));
+    traffic.send(traffic.read_packet(REG_BIST_RESULT));
+    wait_until_idle();
+    tick(DRAIN_CYCLES);
+    for (int macro = 0; macro < MACROS; macro++)
+      if (ibc_sram_sim::accesses[macro] - start[macro] != MARCH_CYCLES)
+        fail($sformatf("BIST made %0d accesses in macro %0d, expected %0d",
+                       ibc_sram_sim::accesses[macro] - start[macro], macro, MARCH_CYCLES));
+  endtask
+
+  // A fault at a random bit, at one random address or at all of them
+  task automatic plant_random_fault(int macro, ibc_sram_sim::fault_kind_t kind);
+    int bit_index;
+    int address;
+    bit_index = traffic.random_below(128);
+    address = traffic.random_range(-1, 255);
+    if (kind == ibc_sram_sim::FAULT_COUPLING && address < 0)
+      address = 255;
+    plant_fault(macro, kind, bit_index, address);
+  endtask
+
+  task automatic plant_any_fault(int macro);
+    int kind;
+    kind = traffic.random_range(1, 3);
+    plant_random_fault(macro, ibc_sram_sim::fault_kind_t'(kind));
+  endtask
+
+  // The model's macro numbers are BIST_RESULT's. A word of row r and word
+  // column w lands in SRAM (w + r) mod 4 of every slice at 4r + w/4.
+  task automatic check_sram_numbering();
+    int start[MACROS];
+    int row;
+    int word_column;
+    int sram;
+    for (int index = 0; index < 8; index++) begin
+      row = traffic.random_below(WIN_ROWS);
+      word_column = (index < 4) ? (index - row % 4 + 4) % 4 + 4 * traffic.random_below(4) : traffic.random_below(16);
+      wait_until_idle();
+      tick(DRAIN_CYCLES);
+      for (int macro = 0; macro < MACROS; macro++)
+        start[macro] = ibc_sram_sim::writes[macro];
+      traffic.rec_queue.push_back(traffic.window_word(row, word_column));
+      wait_until_idle();
+      tick(DRAIN_CYCLES);
+      for (int macro = 0; macro < MACROS; macro++) begin
+        sram = (word_column + row) % 4;
+        if (ibc_sram_sim::writes[macro] - start[macro] != ((macro % 4 == sram) ? 1 : 0))
+          fail($sformatf("word %0d of row %0d: %0d writes in macro %0d, expected SRAM %0d of each slice",
+                         word_column, row, ibc_sram_sim::writes[macro] - start[macro], macro, sram));
+        else if (macro % 4 == sram && ibc_sram_sim::last_write_address[macro] != 4 * row + word_column / 4)
+          fail($sformatf("word %0d of row %0d: macro %0d written at %0d, expected %0d",
+                         word_column, row, macro, ibc_sram_sim::last_write_address[macro], 4 * row + word_column / 4));
+      end
+    end
+  endtask
+
+  // Reads of one block in each SRAM of a slice, from the search schedule.
+  // Every read cycle reads one word in each of the four SRAMs: 4 above rows
+  // and H/4 left-column cycles, H + 4 cycles for each group of NUM_COLUMNS
+  // positions of each of the slice's rows, and in the returning slice one
+  // read for each predicted row.
+  task automatic check_block_reads(bit is_bc, int width, int height, int unit_x, int unit_y, int start_x, int start_y);
+    int start[MACROS];
+    int slice_rows[4];
+    int span;
+    int search_reads;
+    int returning;
+    int reads;
+    wait_until_idle();
+    tick(DRAIN_CYCLES);
+    for (int macro = 0; macro < MACROS; macro++)
+      start[macro] = ibc_sram_sim::accesses[macro];
+    if (is_bc) begin
+      slice_rows = '{3, 2, 2, 2};
+      span = BC_SPAN;
+      traffic.send_bc(width, height, unit_x, unit_y, start_x, start_y);
+    end else begin
+      slice_rows = '{2, 2, 2, 2};
+      span = TM_SPAN;
+      traffic.send(traffic.tm_packet(width, height, unit_x, unit_y, start_x, start_y));
+    end
+    wait_until_idle();
+    tick(DRAIN_CYCLES);
+    returning = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      bit all_return;
+      search_reads = 4 + height / 4 + slice_rows[slice] * ((span + NUM_COLUMNS - 1) / NUM_COLUMNS) * (height + 4);
+      all_return = 1;
+      for (int sram = 0; sram < 4; sram++) begin
+        reads = ibc_sram_sim::accesses[4 * slice + sram] - start[4 * slice + sram];
+        if (reads != search_reads + height)
+          all_return = 0;
+        if (reads != search_reads && reads != search_reads + height)
+          fail($sformatf("%s %0dx%0d block: %0d reads in SRAM %0d of slice %0d, expected %0d, or %0d in the returning slice",
+                         is_bc ? "BC" : "TM", width, height, reads, sram, slice, search_reads, search_reads + height));
+      end
+      returning += all_return;
+    end
+    if (returning != 1)
+      fail($sformatf("%s %0dx%0d block: %0d slices read the prediction rows", is_bc ? "BC" : "TM", width, height, returning));
+  endtask
+
+  // every macro failing alone, each fault kind in turn
+  task automatic bist_fail_each();
+    int kind;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      kind = macro % 3 + 1;
+      plant_random_fault(macro, ibc_sram_sim::fault_kind_t'(kind));
+      bist_and_read();
+      remove_faults();
+    end
+  endtask
+
+  // Two macros at once, in one slice and in two, then all sixteen. A clean
+  // BIST afterwards shows that BIST_START clears the fail bits.
+  task automatic bist_fail_pairs();
+    int first;
+    int second;
+    for (int pair = 0; pair < 6; pair++) begin
+      first = traffic.random_below(MACROS);
+      if (pair < 3)
+        second = 4 * (first / 4) + (first + traffic.random_range(1, 3)) % 4;
+      else
+        second = (first + 4 * traffic.random_range(1, 3)) % MACROS;
+      plant_any_fault(first);
+      plant_any_fault(second);
+      bist_and_read();
+      remove_faults();
+    end
+    for (int macro = 0; macro < MACROS; macro++)
+      plant_any_fault(macro);
+    bist_and_read();
+    remove_faults();
+    bist_and_read();
+  endtask
+
+  // A reset after a failing BIST, and one in the middle of it, leave
+  // BIST_RESULT at 0, and the next BIST is clean.
+  task automatic bist_fail_reset();
+    plant_any_fault(traffic.random_below(MACROS));
+    bist_and_read();
+    apply_reset(RESET_CYCLES);
+    remove_faults();
+    traffic.send(traffic.read_packet(REG_BIST_RESULT));
+    bist_and_read();
+
+    plant_any_fault(traffic.random_below(MACROS));
+    plant_any_fault(traffic.random_below(MACROS));
+    traffic.send(traffic.random_packet(OP_BIST_START));
+    wait_commands_taken();
+    tick(traffic.random_range(1800, 2500));
+    apply_reset(RESET_CYCLES);
+    remove_faults();
+    traffic.send(traffic.read_packet(REG_BIST_RESULT));
+    bist_and_read();
+  endtask
+
+  // The clean BIST run first, then macro numbers and read counts on a
+  // written window, then the faults
+  task automatic test_bist_fail();
+    test_bist();
+    check_sram_numbering();
+    fill_window();
+    check_block_reads(0, 16, 16, 20, 8, -40, -14);
+    check_block_reads(0, 4, 8, 30, 6, -60, -10);
+    check_block_reads(1, 8, 8, 24, 10, -20, -16);
+    check_block_reads(1, 16, 4, 12, 12, -36, -20);
+
+    bist_fail_each();
+    bist_fail_pairs();
+    bist_fail_reset();
+
+    // the window works again once published
+    traffic.paint(0, 0, 95, 31, 0, 0);
+    publish(0, 0, 24, 8);
+    traffic.send(traffic.tm_packet(8, 8, 12, 5, -40, -16));
+    send_bc(8, 8, 12, 5, -20, -12);
+    wait_until_idle();
+  endtask
+
+  // Map after a reset or BIST
+
+  // The map stays clear after a reset or BIST until the next MAP_SET, also
+  // where the last map write before it covered a unit. All unit rows but one
+  // are set again by writes that leave that row out, and a TM 4x4 block whose
+  // positions all touch that row must fall back. Rows 0 and 15 are touched
+  // by fewer than eight position rows, so they are left out.
+  task automatic stale_map_row(int unit_row, bit by_bist);
+    int first_y;
+    int block_unit_y;
+    int fallbacks_before;
+    wait_until_idle();
+    traffic.send(traffic.map_packet(1, 0, 0, UNIT_COLS, UNIT_ROWS));
+    if (by_bist) begin
+      bist_and_read();
+    end else begin
+      wait_until_idle();
+      tick(DRAIN_CYCLES);
+      apply_reset(RESET_CYCLES);
+    end
+    fallbacks_before = fallbacks_done;
+    if (unit_row > 0)
+      traffic.send(traffic.map_packet(1, 0, 0, UNIT_COLS, unit_row));
+    if (unit_row < UNIT_ROWS - 1)
+      traffic.send(traffic.map_packet(1, 0, unit_row + 1, UNIT_COLS, UNIT_ROWS - 1 - unit_row));
+    first_y = (4 * unit_row - 3 < 4) ? 4 : 4 * unit_row - 3;
+    block_unit_y = (unit_row < 8) ? 13 : 2;
+    traffic.send(traffic.tm_packet(4, 4, 40, block_unit_y, 4 - 160, first_y - 4 * block_unit_y));
+    wait_until_idle();
+    if (fallbacks_done != fallbacks_before + 1)
+      fail($sformatf("bench fault: the search over unit row %0d was planned to fall back", unit_row));
+  endtask
+
   initial begin : scenario
     // random inputs from a random state, then the first reset
     tick(3 + seed % 5);
@@ -1562,6 +1897,16 @@ module ibc_tb;
       test_testmode();
     else if (test_name == "map")
       test_map();
+    else if (test_name == "bist_fail")
+      test_bist_fail();
+    else if (test_name == "bist_fail_each")
+      bist_fail_each();
+    else if (test_name == "bist_fail_pairs")
+      bist_fail_pairs();
+    else if (test_name == "bist_fail_reset")
+      bist_fail_reset();
+    else if (test_name == "bist_once")
+      bist_and_read();
     else
       fail($sformatf("unknown test %s", test_name));
     wait_until_idle();

@@ -165,3 +165,4 @@ early-slice: $(SLICE_DIR)/3_3_place.odb
 # CI
 -include ci.mk
 -include checks.mk
+include handoff.mk

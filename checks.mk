@@ -41,10 +41,12 @@ targets-placed:
 	TARGETS_SLICE_DB=$(CHECK_SLICE_DB) TARGETS_TOP_DB=$(CHECK_TOP_DB) TARGETS_CLOCK=0 TARGETS_TIMEOUT=$(CHECK_TIMEOUT) \
 	  tclsh scripts/targets.tcl
 
-# chain tables of doc/test_note.rst, from the flow's chain lists
+# generated parts of the test note, from the chain lists beside the databases and the figures
+# stated in the script
+TEST_NOTE ?= doc/test_note.rst
 test-note-tables:
 	python3 scripts/test_note_tables.py $(dir $(CHECK_SLICE_DB))scan_chains.tsv $(dir $(CHECK_TOP_DB))scan_chains.tsv \
-	  doc/test_note.rst
+	  $(TEST_NOTE)
 
 # proof for the top's false path to the slices' scan inputs in func and mbist
 SCAN_IN_DB ?= build/slice/6_final.odb

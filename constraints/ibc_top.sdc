@@ -1,4 +1,7 @@
 # Doonerak-IBC top level, one file for the modes func, mbist and shift (ps, fF)
+#
+# "view" is for the timing models of this block: no case analysis, so every arc is kept, and no
+# driving cell, because write_timing_model would count its delay into every arc.
 
 if {[info exists ::MODE]} {
   set mode $::MODE
@@ -7,7 +10,7 @@ if {[info exists ::MODE]} {
 } else {
   set mode func
 }
-if {$mode ni {func mbist shift}} {
+if {$mode ni {func mbist shift view}} {
   error "ibc_top.sdc: unknown mode $mode"
 }
 
@@ -33,7 +36,7 @@ if {$mode eq "shift"} {
   # Scan shift: the chains are enabled and every clock gate is held open.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
-} else {
+} elseif {$mode ne "view"} {
   # Capture paths of scan and the test gating of the outputs are not timed at speed.
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -50,11 +53,20 @@ if {$mode eq "func"} {
 
 # Boundary
 set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {$mode ne "view"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# Flat timing across both levels names the register that the top alone finds, since the mean of
+# every register there would count the slices' registers too.
+if {[info exists ::port_reference_pin]} {
+  set_propagated_clock [get_clocks clk]
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # Every port in scan shift
 if {$mode eq "shift"} {
@@ -111,6 +123,6 @@ if {$mode eq "shift"} {
 # modes hold at 0. The slice's Liberty view is written without case analysis and keeps the SI setup
 # arc, so at this level the path is false in these modes and true in shift. Proof on the routed
 # slice: make scan-in-proof.
-if {$mode ne "shift"} {
+if {$mode in {func mbist}} {
   set_false_path -to [get_pins {u_slice_*/scan_in[*]}]
 }

@@ -122,7 +122,18 @@ if {[llength $boundary_failed] || $partial_count} {
 }
 puts "flat_timing: [llength $slices] copies x [llength $boundary_ports] boundary nets carry wire from their drivers"
 
-# Constraints: the top's SDC in this mode, with the clock propagated through both trees
+# Constraints: the top's SDC in this mode, with the clock propagated through both trees, and the
+# port budgets counted from the register that the top's own analysis chose (scripts/flat_reference.tcl)
+set reference_file $::env(FLAT_REFERENCE)
+if {![file readable $reference_file]
+    || ![regexp -line "^flat_reference: $mode $corner (\\S+)\$" [read [open $reference_file]] -> reference]} {
+  error "flat_timing: no reference register for $mode $corner in $reference_file"
+}
+set ::port_reference_pin [string map {\[ \\\[ \] \\\]} $reference]
+if {[llength [get_pins -quiet $::port_reference_pin]] != 1} {
+  error "flat_timing: reference register pin $reference not found"
+}
+puts "flat_timing: port budgets from $reference"
 set ::MODE $mode
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/ibc_top.sdc
@@ -174,8 +185,7 @@ proc worst_path {min_max args} {
 set boundary_setup [worst_path max -through $boundary]
 set boundary_hold [worst_path min -through $boundary]
 
-# Port budgets count from the mean arrival of every register here, the slices' included, which is
-# not the top's own mean. So register-to-register paths are given apart from the whole.
+# Register-to-register paths, apart from the port paths
 set registers [all_registers]
 set internal_setup [worst_path max -from $registers -to $registers]
 set internal_hold [worst_path min -from $registers -to $registers]
@@ -185,3 +195,7 @@ puts [format "flat %s %s: setup WNS %.1f ps TNS %.3f ns (%d endpoints), hold WNS
   $mode $corner [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
   [sta::endpoint_violation_count max] [expr {1e12 * [sta::worst_slack_cmd min]}] [sta::endpoint_violation_count min] \
   $internal_setup $internal_hold $boundary_setup $boundary_hold]
+
+# Verdict: every path of this mode at this corner, ports included, meets setup and hold
+set met [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+puts "flat_timing: [expr {$met ? {PASS} : {FAIL}}] $mode $corner"

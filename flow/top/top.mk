@@ -99,9 +99,18 @@ $(FLAT_DIR)/ibc_top_stitched.spef: $(TOP_DIR)/6_final.spef $(FLAT_DIR)/ibc_slice
 	python3 scripts/stitch_spef.py --top $(TOP_DIR)/6_final.spef --slice $(FLAT_DIR)/ibc_slice.spef --out $@
 
 flat-timing: $(TOP_DIR)/6_final.v $(FLAT_DIR)/ibc_top_stitched.spef $(FLAT_DIR)/ibc_slice.v $(FLAT_DIR)/ibc_slice.spef
-	@rm -f $(FLAT_DIR)/summary.txt
+	@rm -f $(FLAT_DIR)/summary.txt $(FLAT_DIR)/reference.txt
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR) \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_TOP_SPEF=$(TOP_DIR)/6_final.spef \
+	  FLAT_SLICE_VIEW=$(TOP_VIEWS)/ibc_slice_$$(echo $$corner | tr A-Z a-z).lib \
+	  sta -no_init -no_splash -exit scripts/flat_reference.tcl > $(FLAT_DIR)/reference_$${mode}_$$corner.log 2>&1 & \
+	done; done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  grep -h "^flat_reference: " $(FLAT_DIR)/reference_$${mode}_$$corner.log >> $(FLAT_DIR)/reference.txt \
+	    || { echo "flat reference $$mode $$corner did not finish"; failed=1; }; \
+	done; done; test $$failed = 0
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR) FLAT_REFERENCE=$(FLAT_DIR)/reference.txt \
 	  FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_STITCHED_SPEF=$(FLAT_DIR)/ibc_top_stitched.spef \
 	  FLAT_SLICE_NETLIST=$(FLAT_DIR)/ibc_slice.v FLAT_SLICE_SPEF=$(FLAT_DIR)/ibc_slice.spef \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 & \
@@ -109,6 +118,8 @@ flat-timing: $(TOP_DIR)/6_final.v $(FLAT_DIR)/ibc_top_stitched.spef $(FLAT_DIR)/
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  grep -h "^flat " $(FLAT_DIR)/$${mode}_$$corner.log >> $(FLAT_DIR)/summary.txt \
 	    || { echo "flat timing $$mode $$corner did not finish:"; grep -E "Error|error" $(FLAT_DIR)/$${mode}_$$corner.log | head -5; failed=1; }; \
+	  grep -q "^flat_timing: PASS $$mode $$corner" $(FLAT_DIR)/$${mode}_$$corner.log \
+	    || { echo "flat timing $$mode $$corner: not met"; failed=1; }; \
 	done; done; cat $(FLAT_DIR)/summary.txt; exit $$failed
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top gds-top flat-timing check-top ci-flow-top early-top

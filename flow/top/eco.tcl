@@ -120,6 +120,21 @@ dict for {name master} $swaps {
 }
 puts "eco: [dict size $swaps] cells swapped, no cell added or moved"
 slacks after
+
+# Hold endpoints that the swaps left short go to the delay-cell stage, with their setup slack
+set short [open $reports/eco_hold_endpoints.tsv w]
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $eco_hold_margin] {
+  set pin [[$path_end vertex] pin]
+  if {[$pin is_top_level_port]} {
+    puts "eco: hold endpoint [get_full_name $pin] is a port, left to the report"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  puts $short [format "%s\t%s\t%.1f\t%.1f" [$inst getName] [get_property $pin lib_pin_name] \
+    [expr {1e12 * [$path_end slack]}] [expr {1e12 * [get_property $pin slack_max]}]]
+}
+close $short
 report_checks -path_delay max -corner SS -group_path_count 10 -digits 1 > $reports/5_4_eco_max.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $reports/5_4_eco_min.rpt
 

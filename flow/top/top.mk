@@ -61,9 +61,10 @@ $(eval $(call top_stage,groute,5_1_grt.odb,$(TOP_DIR)/4_3_hold_shift.odb $(TOP_F
 $(eval $(call top_stage,droute,5_2_route.odb,$(TOP_DIR)/5_1_grt.odb $(TOP_FIGURES)))
 $(eval $(call top_stage,fill,5_3_fill.odb,$(TOP_DIR)/5_2_route.odb))
 
-# final database, DEF, netlist and SPEF, and the routed picture
+# threshold-voltage swaps, then delay cells on what they leave; final database, DEF, netlist and SPEF, and the routed picture
 $(eval $(call top_stage,eco,5_4_eco.odb,$(TOP_DIR)/5_3_fill.odb))
-$(eval $(call top_stage,final,6_final.odb,$(TOP_DIR)/5_4_eco.odb $(TOP_FIGURES) $(TOP_FLOW)/picture_routed.tcl))
+$(eval $(call top_stage,eco_hold,5_5_eco_hold.odb,$(TOP_DIR)/5_4_eco.odb))
+$(eval $(call top_stage,final,6_final.odb,$(TOP_DIR)/5_5_eco_hold.odb $(TOP_FIGURES) $(TOP_FLOW)/picture_routed.tcl))
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 	@test -f $@
 

@@ -47,6 +47,13 @@ step collar_proof make collar-proof "${final_dbs[@]}"
 step scan_in_proof make scan-in-proof SCAN_IN_DB=build/slice/6_final.odb
 step targets make targets "${final_dbs[@]}" CHECK_SLICE_SPEF=build/slice/views/ibc_slice.spef \
   CHECK_TOP_SPEF=build/top/6_final.spef
+step bist_netlist make bist-netlist
+
+# Hand-off views, the slices' budgets in the flat analysis, and the generated parts of the documents
+step handoff make handoff
+step slice_budgets make slice-budgets
+step test_note make test-note-tables "${final_dbs[@]}"
+step pin_table make pin-table
 
 if [ ${#failed[@]} -eq 0 ]; then
   echo "signoff: every step passed"

@@ -129,6 +129,8 @@ foreach {level db sdc libs spef} [list \
       dict set figures $level clock_none $why
     } elseif {[regexp {^level: clock (\w+) (\d+) pins (\S+) (\S+) ps, (.*)$} $line -> group pins early late source]} {
       dict set figures $level clock_$group [list $pins $early $late $source]
+    } elseif {[regexp {^level: area (\w+) (\S+) um2 (\S+)%} $line -> origin um2 percent]} {
+      puts "targets: $level cell area from $origin $um2 um2, $percent% of the core less the macros"
     }
   }
 }

@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 set cells 0
 set slvt 0
 set blocks {}
+set area [dict create hold 0.0 clock 0.0 repair 0.0 netlist 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -36,8 +37,32 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
+
+  # Cell area by origin: hold repair, clock tree, other repair buffers, the netlist's own cells
+  set name [lindex [split [$inst getName] /] end]
+  if {[string match hold* $name]} {
+    set origin hold
+  } elseif {[regexp {^(clkbuf|clkload|delaybuf|cts)} $name]} {
+    set origin clock
+  } elseif {[regexp {^(place|rebuffer|split|wire|load_slew|max_length|input|output|fanout|gate|clone)\d} $name]} {
+    set origin repair
+  } else {
+    set origin netlist
+  }
+  dict set area $origin [expr {[dict get $area $origin] + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 puts "level: cells $cells slvt $slvt"
+set core [$block getCoreArea]
+set free [expr {([$core xMax] - [$core xMin]) * ([$core yMax] - [$core yMin]) / 1e6}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set free [expr {$free - ([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / 1e6}]
+  }
+}
+dict for {origin um2} $area {
+  puts [format "level: area %s %.1f um2 %.1f%%" $origin $um2 [expr {100 * $um2 / $free}]]
+}
 dict for {name count} $blocks {
   puts "level: block $name $count"
 }

@@ -11,6 +11,7 @@ source [file dirname [file normalize [info script]]]/load.tcl
 set eco_setup_margin 20
 set eco_hold_margin 3
 set eco_hold_setup_guard 40
+set eco_slew_hold_guard 15
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -110,6 +111,39 @@ for {set round 1} {$round <= 6} {incr round} {
   if {!$made} {
     break
   }
+}
+
+# slew: LVT to SLVT on the drivers of pins over the flow's limit, where hold has room. Routing
+# can leave a long net slower than the global route's estimate: T05 read 328 ps at two
+# pass-through registers 126 um from their input buffers, against Liberty's 320.
+for {set round 1} {$round <= 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set violators [sta::redirect_string_end]
+  set made 0
+  foreach line [split $violators \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      set other [twin [[$inst getMaster] getName] L SL]
+      if {$other eq "" || [get_property $driver slack_min] < $eco_slew_hold_guard} continue
+      $inst swapMaster $other
+      dict set swaps [$inst getName] [$other getName]
+      incr made
+    }
+  }
+  puts "eco: slew round $round, $made drivers to SLVT"
+  if {!$made} {
+    break
+  }
+}
+
+# After the slew report the session's slacks read wrong (setup -1,079 ps with no endpoint
+# below 0 on T05, +19.1 ps in a fresh session), so the parasitics are read again.
+foreach corner $corners {
+  read_spef -corner $corner $reports/5_4_eco.spef
 }
 
 if {[routed_nets] != $routed_before} {

@@ -9,11 +9,13 @@ source [file dirname [file normalize [info script]]]/load.tcl
 
 set block [ord::get_db_block]
 
-# The south band has kept the output registers at the south edge through placement. It goes now,
+# The bands have kept the pass-through and output registers at their edges through placement. They go now,
 # because detailed placement keeps every cell outside it out, which would push the clock, hold and
 # repair buffers of those registers out of the band and back across its edge.
-odb::dbGroup_destroy [$block findGroup south_band]
-odb::dbRegion_destroy [$block findRegion south_band]
+foreach name {north_band south_band} {
+  odb::dbGroup_destroy [$block findGroup $name]
+  odb::dbRegion_destroy [$block findRegion $name]
+}
 
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement

@@ -37,6 +37,21 @@ foreach bterm [$block getBTerms] {
 }
 puts "south band: $joined port buffers joined"
 
+# Likewise the buffers on the pass-through inputs join the north band, beside their registers.
+set band [$block findGroup north_band]
+set joined 0
+foreach bterm [$block getBTerms] {
+  if {![string match {ref_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {[$iterm isInputSignal] && ![[$buffer getMaster] isSequential] && [$buffer getGroup] eq "NULL"} {
+      $band addInst $buffer
+      incr joined
+    }
+  }
+}
+puts "north band: $joined port buffers joined"
+
 # Legal placement
 detailed_placement
 optimize_mirroring

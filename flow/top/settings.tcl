@@ -47,6 +47,7 @@ set strap_table {
 # Placement
 set place_density 0.55
 set band_height 20.0
+set north_band_cells {u_passthru/north_stage*}
 set south_band_cells {
   u_passthru/south_stage*
   u_pred_return/pred_data* u_pred_return/pred_valid_reg*

@@ -105,6 +105,12 @@ Inputs are on the north edge, outputs on the south edge, and clock, scan and
 test pins on the west edge. The block's signals use M1 to M7, and M8 and M9
 carry power only. Supply pins are on M9.
 
+Each supply has 16 M9 straps, 1.6 um wide at a 21.6 um pitch, and each strap
+is a supply pin over its whole length. The chip's grid must feed every strap
+along its length, as the sign-off analysis does: the block's share of the
+static drop is 1.5% of the supply, measured so (0.98% on run T05), and the
+chip's own grid and bumps come on top of it.
+
 .. list-table::
    :header-rows: 1
 

@@ -307,15 +307,27 @@ centre of the spine, and the window write pins in the middle.
 
 The spine has a north band (input registers, pass-through stage 1, broadcast
 stage 1), a centre (job control, predictor, best select, row return, BIST)
-and a south band (output registers and pass-through stage 2). The placer
-finds the north band by itself. A 20 um region along the south edge holds
-stage 2 and the output registers, which it otherwise spreads over the whole
-spine, together with the buffers on the south output ports.
+and a south band (output registers and pass-through stage 2). A 20 um region
+along the south edge holds stage 2 and the output registers, which the
+placer otherwise spreads over the whole spine, together with the buffers on
+the south output ports. A 20 um region along the north edge holds stage 1 and
+the buffers on ``ref_in``: without it, once stage 2 sat in the south band,
+the placer left some stage-1 registers in the middle of the spine (run T05).
+The other input registers find the north edge by themselves.
 
 Slices route on M1 to M6 and have their supply pins on M6. The top routes
 signals up to M7, over the slices on M7 only, and uses M8 and M9 for power.
 The IR drop limit of 2.5% is shared as 1.0% inside a slice and 1.5% at the
 top, with 4 mW assumed for each SRAM.
+
+The top's 16 M9 straps of each supply (1.6 um wide, 21.6 um pitch) are its
+supply pins over their whole length, and the chip's grid feeds them along
+that length (integration notes). M7 straps cross the slices and meet their
+M6 supply straps. The grid analysis draws a block's current at the middle of
+each of its supply pin shapes, so the slice's abstract gives each M6 strap in
+pieces one M7 pitch (10.8 um) long, cut between the top's M7 straps in every
+orientation; whole straps put each slice's 74 mA on 29 points and read 2.36%
+(run T04), the pieces read 0.98% (run T05).
 
 Clocking
 --------
@@ -323,8 +335,46 @@ Clocking
 There is one clock, ``clk``. It enters on the west edge, runs in the channel
 to the centre of the spine, and the top's tree drives the four slices' clock
 pins and the spine's registers. Each slice has its own tree, built to the
-60 ps clock-pin slew limit at the slow corner, and the top's tree is
-balanced to the slices' insertion delay as their Liberty views give it.
+60 ps clock-pin slew limit at the slow corner.
+
+The slice's port budgets count from the mean clock arrival at its
+registers, so the spine's registers are clocked at a slice pin's arrival
+plus that mean. The tree builder balances against a block's
+``max_clock_tree_path`` arc, which is the slice's latest register, so the top
+reads a copy of the slice's slow view whose clock-tree arcs give the mean.
+Balanced to the latest register, the spine was clocked 65 to 100 ps after the
+point that the budgets assume, and the slices' row registers missed hold into
+the spine.
+
+Insertion budget at SS, with the figures of runs S07 and T05:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - measured
+   * - slice ``clk`` pin to the slice's registers
+     - at most 320 ps, mean about 235 ps
+     - 209 to 316 ps, mean 236.4 ps
+   * - top ``clk`` port to the slice ``clk`` pins
+     - at most 200 ps
+     - 187 to 197 ps (flat)
+   * - top ``clk`` port to the spine's registers
+     - slice pin plus slice mean, within the port skew limit
+     - mean 434 ps, skew 87 ps
+
+Every picosecond outside the common path is derated by 5% in opposite
+directions for launch and capture, so the tree is kept as short as this
+balance allows: its only delay buffers are the chain that brings the spine's
+registers to the slices' mean.
+
+The top repairs hold to a 15 ps margin at FF. Its analysis times the slices
+through their Liberty views, which read a boundary register's clock-to-output
+4 to 8 ps later than flat timing does (run T05), since the view takes the
+clock edge at its pin without slew; the rest of the margin covers the
+difference between the global route's estimate and extraction. Flat timing
+across both levels is run on every release.
 
 Port budgets of the slice
 -------------------------

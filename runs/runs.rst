@@ -131,15 +131,27 @@ name in this folder.
      - 0
      - 0
      - 4,076.3 (sign-off's count)
+   * - T05
+     - top
+     - b9f24cb (RTL c6faf8f), slice views of S07 written again
+     - final; sign-off in part, flat timing
+     - +19.1 own extraction; sign-off slack passed
+     - 0
+     - +4.5 own extraction; sign-off slack passed
+     - 0
+     - 0
+     - 4,120.3 at global route
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 9853d9c, the RTL of runs S07, T03 and T04. From
 there on, an RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit. One such change is already known: the
-slice's own assertions (window and search control) still fire at time 0 in
-the top's gate-level runs, where the slices are simulated as RTL (run T03).
-Arming them as the spine's are arming changes the synthesized slice netlist
-(a trial gave a different netlist), so it waits for the next slice rebuild.
-
+failing test, named in its commit. Two followed. c6faf8f and d26db04 arm the
+slice's own assertions (window and search control) by reset and disarm them
+by test mode, as the spine's are, since they fired at 0 ns in the top's
+gate-level runs (T03, T04), where the slices are simulated as RTL. The first
+form kept the flags behind an ifdef, which sign-off's design check refuses;
+the second has them in plain RTL. Synthesis reruns byte for byte on the same
+RTL, but any edit of these files changed the mapped slice netlist, so the
+slice was rebuilt in the release run.

@@ -32,13 +32,35 @@ proc slacks {tag} {
   return [list $setup $hold]
 }
 
+# Slew: sign-off holds every pin to Liberty's 320 ps at SS, and the flow's estimate can miss a
+# routed net by a few ps (run S08: three pins at 322 ps), so this stage keeps 20 ps below it.
+set eco_max_slew 300
+set eco_slew_hold_guard 15
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 extract before
+set_max_transition $eco_max_slew [current_design]
 lassign [slacks before] setup hold
-if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
+set slew_pins [slew_violators]
+puts "eco before: [llength $slew_pins] pins over $eco_max_slew ps of slew"
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && ![llength $slew_pins]} {
   puts "eco: both margins met, nothing changed"
   file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb
   exit
 }
+read_spef -corner SS $build_dir/reports/5_3_eco_before.spef
+read_spef -corner FF $build_dir/reports/5_3_eco_before.spef
 report_checks -path_delay max -corner SS -group_path_count 10 -digits 1 > $build_dir/reports/5_3_eco_before_max.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $build_dir/reports/5_3_eco_before_min.rpt
 
@@ -101,6 +123,26 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
+# Slew: LVT to SLVT on the drivers of those pins, where hold has room
+for {set round 1} {$round <= 3} {incr round} {
+  set made 0
+  foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      set twin [slvt_twin [[$inst getMaster] getName]]
+      if {$twin eq "" || [get_property $driver slack_min] < $eco_slew_hold_guard} continue
+      $inst swapMaster $twin
+      incr made
+    }
+  }
+  puts "eco: slew round $round, $made drivers to SLVT"
+  if {$made == 0} {
+    break
+  }
+}
+
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -130,8 +172,12 @@ if {[dict size $before] != [llength [$block getInsts]]} {
 }
 puts "eco: $swapped cells swapped to their other threshold voltage, no cell added or moved"
 
-# The wires are unchanged, so the same parasitics stand.
+# The wires are unchanged, so the same parasitics stand. They are read again, since the
+# session's slacks can read wrong after a slew report (run T05 at the top).
+read_spef -corner SS $build_dir/reports/5_3_eco_before.spef
+read_spef -corner FF $build_dir/reports/5_3_eco_before.spef
 slacks after
+puts "eco after: [llength [slew_violators]] pins over $eco_max_slew ps of slew"
 report_checks -path_delay max -corner SS -group_path_count 10 -digits 1 > $build_dir/reports/5_3_eco_after_max.rpt
 
 # The swaps go into a fresh copy of the routed database, not into this session's, which holds

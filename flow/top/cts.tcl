@@ -31,31 +31,80 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets
 
+# Registers on branch nets. The tree builder hangs a register straight on a net that drives leaf
+# buffers now and then: on runs T05 and T06 one net of the third level ran 110 um down the spine,
+# and the registers on it read 101 to 127 ps of clock slew at TT. Each such register moves to the
+# nearest leaf buffer on the same net, one buffer later than before.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set rehung 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string match clkload* [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend registers $iterm
+    } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {![llength $buffers]} continue
+  foreach iterm $registers {
+    lassign [center [$iterm getInst]] x y
+    set nearest ""
+    set distance 0
+    foreach buffer $buffers {
+      lassign [center $buffer] bx by
+      set d [expr {hypot($bx - $x, $by - $y)}]
+      if {$nearest eq "" || $d < $distance} {
+        set nearest $buffer
+        set distance $d
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr rehung
+  }
+}
+puts "cts: $rehung registers moved from branch nets to leaf buffers"
+
 # Leaf buffers to their registers. Registers behind one clock gate can sit far apart (job data
 # goes to the slices both north and south), and the tree builder leaves some leaf buffers at the
 # tree's tap point, 50 um from their registers, which broke the clock slew limit after routing.
+# Only nets that drive no other clock buffer count as leaves here.
 set moved 0
 foreach net [$block getNets] {
-  if {![string match clknet_*leaf* [$net getName]]} continue
+  if {![string match clknet_* [$net getName]]} continue
   set driver ""
   set xs {}
   set ys {}
+  set leaf 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
       set driver $inst
     } elseif {![string match clkload* [$inst getName]]} {
-      set box [$inst getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [center $inst] x y
+      lappend xs $x
+      lappend ys $y
     }
   }
-  if {$driver eq "" || ![llength $xs]} continue
+  if {!$leaf || $driver eq "" || ![llength $xs]} continue
   set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  set box [$driver getBBox]
-  set dx [expr {$x - ([$box xMin] + [$box xMax]) / 2}]
-  set dy [expr {$y - ([$box yMin] + [$box yMax]) / 2}]
+  lassign [center $driver] dx dy
+  set dx [expr {$x - $dx}]
+  set dy [expr {$y - $dy}]
   if {hypot($dx, $dy) > $clock_leaf_reach * 1000} {
     lassign [$driver getLocation] left bottom
     $driver setLocation [expr {$left + $dx}] [expr {$bottom + $dy}]

@@ -346,7 +346,8 @@ Balanced to the latest register, the spine was clocked 65 to 100 ps after the
 point that the budgets assume, and the slices' row registers missed hold into
 the spine.
 
-Insertion budget at SS, with the figures of runs S07 and T05:
+Insertion budget at SS, with the figures of run R1 (extracted parasitics,
+``make targets``):
 
 .. list-table::
    :header-rows: 1
@@ -356,13 +357,14 @@ Insertion budget at SS, with the figures of runs S07 and T05:
      - measured
    * - slice ``clk`` pin to the slice's registers
      - at most 320 ps, mean about 235 ps
-     - 209 to 316 ps, mean 236.4 ps
+     - 208.2 to 310.3 ps, mean 232.8 ps
    * - top ``clk`` port to the slice ``clk`` pins
-     - at most 200 ps
-     - 187 to 197 ps (flat)
+     - at most 210 ps
+     - 164.1 to 206.2 ps
    * - top ``clk`` port to the spine's registers
-     - slice pin plus slice mean, within the port skew limit
-     - mean 434 ps, skew 87 ps
+     - a slice pin's arrival plus the slice's mean, within the port skew
+       limit at the port registers
+     - 379.9 to 524.4 ps, mean 436 ps
 
 Every picosecond outside the common path is derated by 5% in opposite
 directions for launch and capture, so the tree is kept as short as this

@@ -141,6 +141,26 @@ name in this folder.
      - 0
      - 0
      - 4,120.3 at global route
+   * - R1 (S08)
+     - slice
+     - c257f78, make signoff from a clean checkout
+     - SIGNOFF PASS
+     - +8.3 at sign-off
+     - 0
+     - +4.5 at sign-off
+     - 0
+     - 0
+     - 6,958.9
+   * - R1 (T06)
+     - top
+     - c257f78, make signoff from a clean checkout
+     - SIGNOFF FAIL (clocks; gatesim pending); flat timing met
+     - +14.7 at sign-off; flat +4.1
+     - 0
+     - +10.3 at sign-off; flat +4.5
+     - 0
+     - 0
+     - 4,219.4
 
 RTL freeze
 ----------

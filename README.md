@@ -16,58 +16,96 @@ in `doc/interface.rst`. The review of the plan is `doc/design_review.rst`,
 the verification record `doc/verification.rst`, the test note
 `doc/test_note.rst` and the integration notes `doc/integration.rst`.
 
-## Status
+## Targets and results
 
-The slice is signed off: `signoff run signoff/ibc_slice.toml` gave SIGNOFF
-PASS on run S07. The top is not signed off: `signoff run
-signoff/ibc_top.toml` gave SIGNOFF OPEN on run T04 (26 checks passed; open:
-gatesim, ir, slack, clocks), and flat timing across both levels misses hold.
-Both levels are routed to GDS at full size. The RTL is frozen at commit
-9853d9c. Figures below come from the runs named beside them, at commit
-5349b94 (slice layout of cda6894, top layout of 5349b94); `runs/runs.rst`
-lists every run with its record.
+Figures come from run R1, one `make signoff` from a clean checkout (record
+`runs/R1.rst`; slice layout S08, top layout T06, commit c257f78), unless
+another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C | 943 ps | slice setup +12.7 ps; top setup +22.5 ps; flat, across both levels, -4.0 ps on one scan_out path | S07, T04 |
-| hold at FF | met | slice +4.1 ps; top -1.3 ps on one scan endpoint; flat -32.9 ps on 1,246 endpoints from the slices into the spine | S07, T04 |
-| 16x16 template block | at most 480 cycles | 479 | bench `test=workload` |
-| BIST result | within 3,000 cycles | 2,583 | bench `test=bist` |
-| cells | about 26,000 a slice, 14,000 top | 46,501 a slice (synthesized), 52,213 placed; top 16,851 synthesized, slices aside | S07, T04 |
-| slice utilization | 53% | 58.7% routed (band 51 to 59%) | S07 |
-| outline | about 1.3 : 1 | 346.2 x 263.5 um, 1.314 | T04 |
-| channels between slices | at most 12 um | 10.78 um | T04 |
-| SLVT share | at most 28% of cells | 17.6% slice, 12.3% top, 17.0% of all | S07, T04 |
-| scan chains | at most 500 flops | slice 20 chains of 296 to 305; spine 16 chains of 293 to 352 | S07, T04 |
-| clock slew at TT | at most 60 ps | slice 53.7 ps; top 114.0 ps on 30 pins of one gated clock | S07, T04 |
-| static IR drop | 1.0% slice, 1.5% top | slice 0.27%; top 2.36% (VDD), 2.48% (VSS) | S07, T04 |
-| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: 39 of 195 in the slice, 189 of 945 at the top; the top's LVS traced to the slices' pins) | S07, T04 |
-| power (workload) | | slice 51.5 mW, top 218.7 mW with the slices | S07, T04 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | S07 |
+| clock, SS 0.63 V 100 C, 943 ps | setup met | slice +8.3 ps, top +14.7 ps (sign-off); flat across both levels +4.1 ps | R1 |
+| hold at FF (and SS) | met in every mode | slice +4.5 ps, top +10.3 ps (sign-off); flat +4.5 ps at FF, +15.9 ps at SS | R1 |
+| scan shift hold across slice boundaries at FF | met | flat, shift: +4.5 ps (register to register), +22.3 ps across slices | R1 |
+| 16x16 template block | at most 480 cycles | 479 | R1, bench `test=workload` |
+| BIST result | within 3,000 cycles | 2,583, on RTL and on the final netlists of both levels | R1, bench and `make bist-netlist` |
+| cells | about 26,000 a slice, 14,000 top | 46,965 a slice synthesized, 52,294 placed; top 16,851 synthesized, 28,438 placed | R1 |
+| slice utilization | 53% | floorplan sized at 53%; routed 58.5% (see below) | R1 |
+| outline | about 1.3 : 1 | 346.5 x 263.5 um, 1.315; 91,300 um2 (goal at most 92,500) | R1 |
+| channels between slices | at most 12 um | 10.78 um | R1 |
+| SLVT share | at most 28% of cells | slice 17.1%, top 13.1%, all levels 16.6% | R1 |
+| scan chains | at most 500 flops | slice 20 chains of 296 to 305; spine 16 chains of 293 to 352, three of them the pass-through's own | R1 |
+| clock slew at TT | at most 60 ps | slice 45.3 ps; top 101.0 ps on 6 register pins (open) | R1 |
+| static IR drop | 1.0% slice, 1.5% top, of 2.5% | slice 0.27%, top 1.12% (7.8 mV) | R1 |
+| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: 39 of 195 in the slice, 189 of 945 at the top) | R1 |
+| power (workload) | | slice 51.5 mW, top 219.7 mW with the slices | R1 |
 
-Closed: the specification, interface and review table; the RTL (frozen);
-the reference model and testbench (12 runs pass at both levels); constraints
-for the three modes; the slice from synthesis to GDS and its views, signed
-off; the top from synthesis to GDS; the project's own checks on the final
-databases (four-state simulation, scan shift through every chain of both
-levels, BIST collar proof on the routed slice, scan-input proof, targets),
-each seen to fail on a deliberate fault; `make signoff`.
+Slice utilization: the specification sets 53%, and the floorplan sizes the
+core so that the synthesized cells with their scan flops fill 53% of it
+(less the SRAMs and their halos). On the routed slice of R1 the cells fill
+58.5%: the netlist's own cells 53.2% (resized by repair), hold cells 3.5%,
+other repair buffers 1.2% and the clock tree 0.6% (`make targets`, from the
+final database).
+
+## Release 1.0
+
+Release 1.0 is commit c257f78. Its figures all come from run R1: `make
+signoff` in a fresh clone with an empty build folder, 8 threads, from 13:40
+to 16:45 (3 h 5 min of wall time with the cuts). The commits after c257f78
+hold records and documents, the pending list, and one flow change that R1
+did not run: 1f7e17d, in the top's clock tree stage (see open items). The run was cut three times
+between stages to take commits and resumed by content; `runs/R1.rst` lists
+each cut and what reran.
+
+**The design is not signed off.** Verdicts of R1:
+
+- `ibc_slice`: SIGNOFF PASS (28 checks passed).
+- `ibc_top`: SIGNOFF FAIL. 27 checks passed; failed: clocks (slew at TT on
+  six registers); open: gatesim.
+- Flat timing across both levels (`make flat-timing`): setup and hold met in
+  func, mbist and shift at SS and FF.
+- The project's own scripts passed: four-state simulation, scan shift
+  through every chain of both levels, BIST collar proof, scan-input proof,
+  targets, BIST on the final netlists of both levels, the hand-off views with
+  their Liberty check, and the generated test note and pin table. The slices'
+  budgets failed (below). Each result is in `runs/R1.rst` and `runs/R1/`.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- the top's gate-level runs, which stop at 0 ns on the slices' own RTL
-  assertions from a random start (the spine's are armed by reset; arming the
-  slice's changes the synthesized slice, so it waits for a slice rebuild);
-- clock slew at TT on one gated clock of the top (a leaf buffer 50 um from
-  its sinks);
-- the top's IR drop, with its grid fed over its own pins only;
-- one top hold endpoint at -1.3 ps, a scan path;
-- flat timing: hold from the slices' row registers into the spine misses by
-  up to 32.9 ps at FF, where the top's own sign-off, through the slice's
-  Liberty view, reads -1.3 ps at worst.
+- `ibc_top:gatesim`: the top's gate-level runs stop at 0 ns on the slice
+  collar's own check (`a_select_idle`), which is not yet armed by reset as the
+  other slice checks now are. Arming it changes the slice netlist, so it waits
+  for the next slice rebuild.
+- `ibc_top:clocks:slew/*/TT`: 101.0 ps on six register clock pins that the
+  tree builder hung on nets driving clock buffers. Commit 1f7e17d moves such
+  registers to the nearest leaf buffer after the tree; it has been tried on
+  T06's placed database only, and R1's figures do not include it.
 
-The slice has 1.8 times the planned cells (run S01 says why). Mutant
-survivors that stay, with the reasons, are in `doc/verification.rst`.
+- `slice_budgets` (own script): the top uses 647.7 to 669.4 ps of the
+  slice's 500 ps on the `scan_out` pins, which are timed in func and mbist
+  though they carry chain data only in shift, and 669.9 and 700.9 ps of
+  650 ps on `row_valid` of two copies. The slices leave 77 to 83 ps on their
+  side, so flat timing meets, but the split of the budget is broken.
+
+Closed with R1: flat timing across both levels (the views were 8 to 86 ps
+long and the flat analysis lost every boundary wire; both fixed, run T05),
+the top's IR drop (2.36% on T04, 1.12% now), the top's scan hold endpoint,
+the slow gated clock of `u_job_ctrl`, the BIST fail path (bench runs with
+failing macros), the mutant survivors (better tests or written arguments),
+and `make signoff` run whole from a clean checkout.
+
+Known weaknesses, not open against a check:
+
+- The top's ECO stage can put delay cells on hold endpoints that its
+  threshold swaps leave (`flow/top/eco_hold.tcl`), but its routing part has
+  not been seen to finish: on T04's one endpoint the detailed router was
+  stopped in its second pass after 42 minutes. R1 needed no delay cell.
+- Flat timing reads 104 to 110 ps of slew at each slice's root clock buffer,
+  which sits 71 um from the slice's `clk` pin (run T05). No check reads that
+  slew across the levels.
+- Hold repair at the top adds about 4,500 cells, mostly between registers
+  behind clock gates and registers on the free tree inside the spine units
+  (run T05 record).
 
 ## Tools
 
@@ -87,10 +125,13 @@ coverage, mutants), the slice and the top through placement with their
 constraint and floorplan checks, the command's early checks on both placed
 databases, and the project's checks that read placed databases.
 
-`make final-slice views-slice` builds the slice to GDS and its views for the
-top, `make gds-top` the top to GDS, and `make signoff` does both from a
-clean checkout, then runs the command at both levels, flat timing and the
-project's checks (several hours). It has not been run whole yet: runs S07
-and T04 ran its steps one at a time. `make checks` runs the project's checks on
-built databases. Each stage reruns only when the content of its inputs
-changes. `build/` is local and never committed.
+From a clean checkout:
+
+    make final-slice views-slice   # the slice to GDS and its views for the top
+    make gds-top                   # the top to GDS
+    make signoff                   # both, then sign-off, flat timing and every own check (about 3 hours on 8 threads)
+    make handoff                   # hand-off views of ibc_top from the final databases
+
+`make checks` runs the project's checks on built databases. Each stage reruns
+only when the content of its inputs changes. `build/` is local and never
+committed.

@@ -9,7 +9,7 @@ the prediction one 16-sample row a cycle. It is four hardened slices
 (`ibc_slice`, each with four 256x128 SRAMs and six SAD columns) around a
 spine (`ibc_top`), in ASAP7 at 1.06 GHz, with memory BIST and scan.
 
-![Top level after routing, run T04](runs/pictures/ibc_top_routed.png)
+![Top level after routing, run R1 (T06)](runs/pictures/ibc_top_routed.png)
 
 The specification is in `doc/spec.rst` and the ports, packets and registers
 in `doc/interface.rst`. The review of the plan is `doc/design_review.rst`,

@@ -362,9 +362,9 @@ itself (0x020000 clean, 0x030000 with bit 4k + m otherwise) and every result
 arrives within 3,000 cycles. Outputs go to ``build/checks/bist_netlist`` or
 ``BIST_NETLIST_OUT``.
 
-On the current databases (runs S07 and T04) it passes in about five minutes,
-four of them spent building the bench: 18 BISTs, each result after 2,583
-cycles. With ``BIST_NETLIST_CLEAN_ARGS="+fail_slice=ne +fail_sram=3
+On runs S07 and T04 it passed in about five minutes, four of them spent
+building the bench: 18 BISTs, each result after 2,583 cycles. On run R1 it
+passed the same way (264 s). With ``BIST_NETLIST_CLEAN_ARGS="+fail_slice=ne +fail_sram=3
 +fail_bit=5 +fail_kind=stuck1"`` the clean run carries a failing macro, and
 the script fails with "clean: BIST 1: result 030080, expected 020000".
 
@@ -381,7 +381,8 @@ Where a fault can be planted:
        routed netlist)
      - yes, the macro instances keep ``u_sram<m>`` in their names
    * - sign-off's gatesim of ``ibc_top`` (the slices as RTL)
-     - yes by the same instance names, not yet run with these benches
+     - yes by the same instance names; in run R1 every run stops at 0 ns on
+       the collar's own check (``signoff/pending``), so no fault is reached
    * - ``make bist-netlist`` (both final netlists)
      - yes
    * - ``make xcheck`` and ``make scan-sim`` (Icarus)
@@ -399,17 +400,23 @@ reports every mode at SS and FF, with the paths that cross a slice boundary
 apart. The SDC's false path to the slices' scan inputs in func and mbist is
 named there through the slices' hierarchical pins.
 
-On runs S07 and T04 (``runs/flat_T04`` holds the summary and worst paths),
-setup is met inside both levels and, at SS, missed by
-4.0 ps across the boundary on one path, from a slice's last scan flop to a
-scan_out port, which func mode times against its output budget. Hold at FF misses by up to 32.9 ps on
-1,246 endpoints in func and mbist and 1,123 in shift, all on paths from the
-slices' row registers (and the scan chains that leave the slices) into the
-spine's row FIFO. The top's own sign-off, which times the same paths
-through the slice's FF view (204.6 ps from ``clk`` to ``row_data`` at its
-lightest load), reads at worst -1.3 ps of hold. So the view reads the
-slice's clock-to-output some 30 ps longer than the flat netlist does, and
-the top's hold repair, which also times the view, left these paths short.
-Where the difference comes from (the derates inside the view, or the clock
-arrival it assumes) has not been measured pin by pin yet. This is listed in
-``signoff/pending``.
+On run T04 the analysis read hold -32.9 ps at FF on 1,246 endpoints from the
+slices' row registers into the spine, where the top's own sign-off read
+-1.3 ps. Run T05 measured the difference pin by pin (``runs/T05.rst``): the
+flat analysis had lost every boundary net's wire, because the top's SPEF,
+read last, replaced the slice part of each net that crosses a slice edge, and
+the slice's views had been written after a timing query, which left their
+output arcs 8 to 39 ps too long at FF. The flat analysis now reads the slice
+port nets stitched into the top's SPEF (``scripts/stitch_spef.py``), fails on
+any partially annotated driver, and checks a sample of boundary nets on each
+copy for wire from their own driver (it fails on the plain top SPEF: 32 of 32
+sampled nets without wire). The top's port budgets count from the register
+that the top's own analysis chooses (``scripts/flat_reference.tcl``), not
+from the mean over the slices' registers too. Each mode and corner ends in a
+PASS or FAIL line, and ``make flat-timing`` fails on a miss.
+
+On run R1 flat timing meets setup and hold in every mode at SS and FF: worst
+setup +4.1 ps at SS, worst hold +4.5 ps at FF, +22.3 ps across the slice
+boundary at FF in shift (``runs/R1/flat_summary.txt``). With the corrected
+views, the top's analysis and the flat one agree within 4.4 to 7.9 ps on the
+boundary clock-to-output (run T05), which the top's 15 ps hold margin covers.

@@ -51,11 +51,11 @@ final database).
 
 Release 1.0 is commit c257f78. Its figures all come from run R1: `make
 signoff` in a fresh clone with an empty build folder, 8 threads, from 13:40
-to 16:45 (3 h 5 min of wall time with the cuts). The commits after c257f78
-hold records and documents, the pending list, and one flow change that R1
-did not run: 1f7e17d, in the top's clock tree stage (see open items). The run was cut three times
+to 16:45 (3 h 5 min of wall time with the cuts). The run was cut three times
 between stages to take commits and resumed by content; `runs/R1.rst` lists
-each cut and what reran.
+each cut and what reran. The commits after c257f78 hold records and
+documents, the pending list, and one flow change that R1 did not run:
+1f7e17d, in the top's clock tree stage (see the open items).
 
 **The design is not signed off.** Verdicts of R1:
 
@@ -80,7 +80,6 @@ Open, each in `signoff/pending` with its figure and cause:
   tree builder hung on nets driving clock buffers. Commit 1f7e17d moves such
   registers to the nearest leaf buffer after the tree; it has been tried on
   T06's placed database only, and R1's figures do not include it.
-
 - `slice_budgets` (own script): the top uses 647.7 to 669.4 ps of the
   slice's 500 ps on the `scan_out` pins, which are timed in func and mbist
   though they carry chain data only in shift, and 669.9 and 700.9 ps of
@@ -91,8 +90,9 @@ Closed with R1: flat timing across both levels (the views were 8 to 86 ps
 long and the flat analysis lost every boundary wire; both fixed, run T05),
 the top's IR drop (2.36% on T04, 1.12% now), the top's scan hold endpoint,
 the slow gated clock of `u_job_ctrl`, the BIST fail path (bench runs with
-failing macros), the mutant survivors (better tests or written arguments),
-and `make signoff` run whole from a clean checkout.
+failing macros), the seven slice mutant survivors (three caught by new
+tests, four with written arguments in the verification record), and `make
+signoff` run whole from a clean checkout.
 
 Known weaknesses, not open against a check:
 

@@ -161,6 +161,16 @@ name in this folder.
      - 0
      - 0
      - 4,219.4
+   * - T07
+     - top
+     - 1f7e17d, on the slice views of R1
+     - final; sign-off in part
+     - -0.3 at sign-off (one scan_out path)
+     - -0.0003
+     - +4.3 own extraction
+     - 0
+     - 0
+     - 4,316.6 at global route
 
 RTL freeze
 ----------

@@ -78,8 +78,11 @@ Open, each in `signoff/pending` with its figure and cause:
   for the next slice rebuild.
 - `ibc_top:clocks:slew/*/TT`: 101.0 ps on six register clock pins that the
   tree builder hung on nets driving clock buffers. Commit 1f7e17d moves such
-  registers to the nearest leaf buffer after the tree; it has been tried on
-  T06's placed database only, and R1's figures do not include it.
+  registers to the nearest leaf buffer after the tree. Run T07, outside R1,
+  built the top with it: no register on a branch net, but 75.5 ps on 8 pins
+  where one leaf of `u_job_ctrl`'s gated clock serves registers 90 um apart,
+  and setup -0.3 ps on one `scan_out` path (`runs/T07.rst`). Three attempts
+  at this item have now missed, each at another cause.
 - `slice_budgets` (own script): the top uses 647.7 to 669.4 ps of the
   slice's 500 ps on the `scan_out` pins, which are timed in func and mbist
   though they carry chain data only in shift, and 669.9 and 700.9 ps of

@@ -133,7 +133,8 @@ From a clean checkout:
     make final-slice views-slice   # the slice to GDS and its views for the top
     make gds-top                   # the top to GDS
     make signoff                   # both, then sign-off, flat timing and every own check (about 3 hours on 8 threads)
-    make handoff                   # hand-off views of ibc_top from the final databases
+    make flat-timing               # flat timing across both levels on the final databases
+    make handoff                   # hand-off views of ibc_top, after the two above
 
 `make checks` runs the project's checks on built databases. Each stage reruns
 only when the content of its inputs changes. `build/` is local and never

@@ -79,7 +79,7 @@ if {$mode eq "shift"} {
   # Other inputs come from spine registers across a short wire, and other
   # outputs go to spine registers.
   set loop_inputs [get_ports pick_*]
-  set loop_outputs [get_ports {best_* row_valid row_data*}]
+  set loop_outputs [get_ports {best_* row_data*}]
   set other_inputs {}
   foreach port $inputs {
     if {![string match pick_* [get_name $port]]} {
@@ -95,4 +95,9 @@ if {$mode eq "shift"} {
   # of the period.
   set_input_delay {*}$outside -max 650 $loop_inputs
   set_output_delay {*}$outside -max 650 $loop_outputs
+
+  # row_valid selects the spine's 168-bit row mux: the OR of the four slices'
+  # valids, the wire across the spine and a buffer tree of about 170 loads,
+  # 670 to 701 ps in the flat analysis of run R1.
+  set_output_delay {*}$outside -max 720 [get_ports row_valid]
 }

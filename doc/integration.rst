@@ -180,9 +180,10 @@ the one abstract and the orientations, and the table gives them.
 Slice port budgets
 ------------------
 
-Each slice is signed off with 500 ps outside it on every port, and 650 ps on
-the loop pins: ``pick_*`` in, and ``best_*``, ``row_valid`` and ``row_data``
-out (``constraints/ibc_slice.sdc``). ``row_credit`` is an input and has 500 ps.
+Each slice is signed off with 500 ps outside it on every port, 650 ps on
+the loop pins ``pick_*`` in, and ``best_*`` and ``row_data`` out, and 720 ps
+on ``row_valid``, which selects the spine's row mux
+(``constraints/ibc_slice.sdc``). ``row_credit`` is an input and has 500 ps.
 The budgets count from the slice's mean register arrival.
 
 ``make slice-budgets`` (``scripts/slice_budgets.tcl``) reads the flat analysis

@@ -394,10 +394,16 @@ period. The slice's budgets, at SS with 28 ps of uncertainty:
      - 650 ps
      - wire, then the four-way {cost, index} compare and select into the
        pick registers, about 460 ps
-   * - ``row_valid``, ``row_data`` out
+   * - ``row_data`` out
      - 650 ps
      - row mux from four slices, FIFO or ``pred`` register write, about
        240 ps, with room for the wire across the spine
+   * - ``row_valid`` out
+     - 720 ps
+     - the OR of the four slices' valids and the wire across the spine to
+       the select of the 168-bit row mux, a buffer tree of about 170 loads:
+       670 to 701 ps in the flat analysis of run R1, against 188 ps or
+       less inside the slice
    * - ``pick_*`` in
      - 650 ps
      - pick register and the wire to four slices, about 150 ps

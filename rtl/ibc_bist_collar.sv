@@ -149,10 +149,32 @@ module ibc_bist_collar
     end
   end
 
+  // The check is armed by the first reset: from a random start it would judge
+  // state that no reset has cleared yet. The slice's reset comes through
+  // the spine's reset registers, and a random start can leave them low for up
+  // to two edges before the first real reset arrives, so a reset counts from
+  // its fourth consecutive low edge (the reset lasts at least eight).
+  // Scan shift in test mode leaves state that only the next reset clears, so
+  // test mode outside a reset disarms it. The flags feed only the check, which
+  // synthesis ignores, so synthesis removes them.
+  logic [2:0] reset_edges = 3'd0;
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_edges <= 3'd0;
+    else if (reset_edges != 3'd7)
+      reset_edges <= reset_edges + 3'd1;
+    if (!rst_n && reset_edges >= 3'd3)
+      checks_armed <= 1'b1;
+    else if (test_mode)
+      checks_armed <= 1'b0;
+  end
+
   // The select changed one cycle ago: ce must be low in the two cycles on
   // either side of the change.
   always @(posedge clk) begin
-    if (rst_n && sel_seen_q != sel_before_q) begin
+    if (rst_n && checks_armed && !test_mode && sel_seen_q != sel_before_q) begin
       a_select_idle : assert (!mem_ce && !ce_seen_q && !ce_before_q && !ce_earlier_q)
         else $error("collar select changed while the SRAM was active");
     end

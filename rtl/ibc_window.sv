@@ -52,17 +52,22 @@ module ibc_window
   assign func_wdata = {{(MEM_BITS-WORD_BITS){1'b0}}, wr_data};
 
   // checks, armed by the first reset: from a random start they would judge
-  // state that no reset has cleared yet. A random start can also leave the
-  // reset register low for one edge, so a reset counts from its second edge.
+  // state that no reset has cleared yet. The slice's reset comes through
+  // the spine's reset registers, and a random start can leave them low for up
+  // to two edges before the first real reset arrives, so a reset counts from
+  // its fourth consecutive low edge (the reset lasts at least eight).
   // Scan shift in test mode leaves state that only the next reset clears, so
   // test mode outside a reset disarms them.
   // The flags feed only the checks, so synthesis removes them with them.
-  logic reset_before = 1'b0;
+  logic [2:0] reset_edges = 3'd0;
   logic checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    reset_before <= ~rst_n;
-    if (reset_before && !rst_n)
+    if (rst_n)
+      reset_edges <= 3'd0;
+    else if (reset_edges != 3'd7)
+      reset_edges <= reset_edges + 3'd1;
+    if (!rst_n && reset_edges >= 3'd3)
       checks_armed <= 1'b1;
     else if (test_mode)
       checks_armed <= 1'b0;

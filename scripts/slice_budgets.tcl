@@ -64,7 +64,10 @@ proc budget {name direction} {
   if {$direction eq "input"} {
     return [expr {[string match pick_* $name] ? 650 : 500}]
   }
-  return [expr {[string match best_* $name] || [string match row_valid $name] || [string match row_data* $name] ? 650 : 500}]
+  if {$name eq "row_valid"} {
+    return 720
+  }
+  return [expr {[string match best_* $name] || [string match row_data* $name] ? 650 : 500}]
 }
 
 sta::worst_slack_cmd max

@@ -87,7 +87,8 @@ the west edge.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 96, 96
-     - scan chains (``TOP_SCAN_CHAINS``)
+     - scan chains (``TOP_SCAN_CHAINS``); ``scan_out`` is low while
+       ``scan_en`` is low
 
 Window words (``rec_data``)
 ---------------------------
@@ -380,3 +381,8 @@ While ``test_mode`` is high, ``cmd_ready``, ``rec_ready``, ``pred_valid``,
 ``ref_out`` is forced to 0, so scan never drives a live interface. Before
 ``test_mode`` falls, ``rst_n`` must be held low for at least 8 cycles with
 ``scan_en`` low, which clears whatever the shift left in the registers.
+Every ``scan_out`` port is low while ``scan_en`` is low: an AND with
+``scan_en`` beside the pin follows the chain's last flop, so the ports are
+quiet in functional operation and in BIST, and no path runs from a chain end
+to the west edge in ``func`` and ``mbist``. In ``shift`` the port follows its
+chain, including the first bit of an unload as soon as ``scan_en`` rises.

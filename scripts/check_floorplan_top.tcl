@@ -200,14 +200,18 @@ result "routing layers" \
   "signal $signal_layers, clock $clock_layers, supply only $supply_only_layers; pins above $top_signal_layer: [llength $high_pins]; signal wires above: [llength [lsort -unique $high_wires]]"
 result "supply layers" $grid_ok "VDD and VSS straps on $power_layers"
 
-# Scan chains: trace each spine chain from its scan_in port through buffers to its scan_out port
+# Scan chains: trace each spine chain from its scan_in port through buffers to its scan_out port.
+# The gate that holds a scan_out port low outside shift (an AND with scan_en, scan_stitch.tcl) is
+# followed from its chain input A like a buffer.
 proc sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master]} {
+    set scan_gate [expr {[string match scan_out_gate_* [$inst getName]] && [string match AND2* $master]
+                         && [[$iterm getMTerm] getName] eq "A"}]
+    if {[regexp {^(BUF|HB)} $master] || $scan_gate} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[sinks [$out getNet]]

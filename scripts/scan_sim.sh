@@ -31,7 +31,7 @@ failed=()
 
 # One level: netlist, chain table from the flow's own list, Icarus run
 simulate() {
-  local level=$1 db=$2 dut=$3
+  local level=$1 db=$2 dut=$3 defines=${4:-}
   local out=$build/$level
   mkdir -p "$out"
   rm -f "$out/netlist.v" "$out/stubs.v" "$out/sim.vvp" "$out/sim.log"
@@ -54,7 +54,7 @@ simulate() {
   ports=$(sed -n -E 's/^ *input \[([0-9]+):0\] scan_in;/\1/p' "$out/netlist.v" | head -1)
   [[ -n $ports ]] || fail "$level: no scan_in bus in the netlist"
 
-  iverilog -g2012 -DSCAN_DUT=$dut -DSCAN_PORTS=$((ports + 1)) -s scan_shift_tb -o "$out/sim.vvp" \
+  iverilog -g2012 -DSCAN_DUT=$dut -DSCAN_PORTS=$((ports + 1)) $defines -s scan_shift_tb -o "$out/sim.vvp" \
     tests/scan_shift_tb.sv "$out/netlist.v" "$out/stubs.v" "$build/cells.v" tests/fakeram_256x128.v tests/ICGx1_ASAP7_75t_L.v \
     > "$out/compile.log" 2>&1 || { grep -v "warning:" "$out/compile.log" | head -10; fail "$level: compile, see $out/compile.log"; }
 
@@ -62,7 +62,7 @@ simulate() {
   timeout "$limit" vvp -n "$out/sim.vvp" +chains="$out/chains.txt" > "$out/sim.log" 2>&1 || status=$?
   [[ $status -eq 124 ]] && fail "$level: time-out after $limit s"
   grep -E "^SCAN ERROR" "$out/sim.log" | head -10 || true
-  grep -E "^scan:" "$out/sim.log" | grep -E "FAIL|chains" || true
+  grep -E "^scan:" "$out/sim.log" | grep -E "FAIL|chains|scan_en low" || true
   if ! grep -q "^SCAN PASS" "$out/sim.log"; then
     grep -q "^SCAN FAIL" "$out/sim.log" || { tail -5 "$out/sim.log"; fail "$level: no verdict in $out/sim.log"; }
     failed+=("$level chains")
@@ -71,7 +71,7 @@ simulate() {
 }
 
 simulate slice "$slice_db" ibc_slice
-simulate top "$top_db" ibc_top
+simulate top "$top_db" ibc_top -DSCAN_OUT_GATED
 
 # The slices' chains pass through the top on buffers only, as traced by the floorplan check.
 timeout "$limit" env TOP_BUILD="$(dirname "$top_db")" CHECK_DB="$(basename "$top_db")" \

@@ -113,10 +113,24 @@ module scan_shift_tb;
                chain_length[chain], inverting, verdict);
     end
     $display("scan: %0d chains, %0d failed, %0d clocks", chain_count, errors, cycles);
+
+`ifdef SCAN_OUT_GATED
+    // At the top every scan_out port is held low while scan_en is low. The
+    // chains hold the last pattern, so some chain ends are high here.
+    @(negedge clk);
+    scan_en = 1'b0;
+    #1;
+    if (scan_out !== '0) begin
+      $display("scan: scan_out with scan_en low is %b, expected all low: FAIL", scan_out);
+      errors++;
+    end else begin
+      $display("scan: scan_out low with scan_en low: pass");
+    end
+`endif
     if (errors == 0)
       $display("SCAN PASS");
     else
-      $display("SCAN FAIL %0d chains", errors);
+      $display("SCAN FAIL %0d checks", errors);
     $finish;
   end
 

@@ -74,6 +74,94 @@ foreach net [$block getNets] {
 }
 puts "cts: $rehung registers moved from branch nets to leaf buffers"
 
+# Leaves whose registers lie far apart. The tree builder clusters the registers behind one clock
+# gate without regard to their spread: on run T07 one leaf of u_job_ctrl's gated clock served job_data
+# registers 27 to 33 um and 92 to 116 um from the south edge, from one buffer between them, and read
+# 75.5 ps of clock slew at TT. A leaf whose registers span more than leaf_span is cut in two along its
+# longer side, at the widest gap between neighbouring registers; the second group gets a copy of
+# the leaf buffer on the same input net, and each half is cut again until it fits. The mover below
+# then puts each buffer at its registers.
+set leaf_span 40
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string match clkload* [$inst getName]]} continue
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return {}
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set queue {}
+foreach net [$block getNets] {
+  if {[string match clknet_* [$net getName]]} {
+    lappend queue $net
+  }
+}
+set split 0
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set sinks [leaf_sinks $net]
+  set driver [leaf_driver $net]
+  if {[llength $sinks] < 2 || $driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} continue
+  set points {}
+  foreach iterm $sinks {
+    lappend points [list $iterm {*}[center [$iterm getInst]]]
+  }
+  set xs [lmap p $points {lindex $p 1}]
+  set ys [lmap p $points {lindex $p 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($span_x, $span_y) <= $leaf_span * 1000} continue
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set name "[$net getName]_split_$split"
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_$split"]
+  set copy_net [odb::dbNet_create $block $name]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set moved_xs {}
+  set moved_ys {}
+  foreach p [lrange $points $cut end] {
+    lassign $p iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    lappend moved_xs $x
+    lappend moved_ys $y
+  }
+  set width [[$copy getMaster] getWidth]
+  set height [[$copy getMaster] getHeight]
+  $copy setLocation [expr {round([tcl::mathop::+ {*}$moved_xs] / double([llength $moved_xs])) - $width / 2}] \
+    [expr {round([tcl::mathop::+ {*}$moved_ys] / double([llength $moved_ys])) - $height / 2}]
+  $copy setPlacementStatus PLACED
+  puts [format "cts: leaf %s split, %d of %d registers to %s (span %.1f um)" [$net getName] \
+    [expr {[llength $points] - $cut}] [llength $points] [$copy getName] [expr {max($span_x, $span_y) / 1000.0}]]
+  incr split
+  lappend queue $net $copy_net
+}
+puts "cts: $split leaf splits"
+
 # Leaf buffers to their registers. Registers behind one clock gate can sit far apart (job data
 # goes to the slices both north and south), and the tree builder leaves some leaf buffers at the
 # tree's tap point, 50 um from their registers, which broke the clock slew limit after routing.

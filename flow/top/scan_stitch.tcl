@@ -136,4 +136,42 @@ foreach entry $chains {
 }
 close $table
 
+# Scan outputs are low outside shift. Each scan_out port is driven by an AND of its chain's end and
+# scan_en, placed at the port: in func and mbist, where scan_en is held low, the port stays low and
+# no path runs from a chain end, inside a slice or in the spine, across the block to the west edge;
+# in shift the port follows its chain. The chain's net is renamed, since write_verilog joins a net
+# that carries a port's name to the port.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$and_master eq "NULL" || $scan_en_net eq "NULL"} {
+  error "scan_stitch: no AND2x2_ASAP7_75t_L or no scan_en net for the scan output gates"
+}
+set gated 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_out\[(\d+)\]$} $name - bit]} continue
+  set chain_net [$bterm getNet]
+  if {$chain_net eq "NULL"} {
+    error "scan_stitch: $name has no chain"
+  }
+  $bterm disconnect
+  $chain_net rename "scan_chain_end_$bit"
+  set port_net [odb::dbNet_create $block $name]
+  $bterm connect $port_net
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$bit"]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $scan_en_net
+  [$gate findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$gate getMaster] getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  $gate setLocation [expr {[$core xMin] + [ord::microns_to_dbu 1.0]}] $y
+  $gate setPlacementStatus PLACED
+  incr gated
+}
+set scan_inputs [llength [lsearch -all -regexp [lmap b [$block getBTerms] {$b getName}] {^scan_in\[}]]
+if {$gated == 0 || $gated != $scan_inputs} {
+  error "scan_stitch: $gated scan outputs gated for $scan_inputs scan inputs"
+}
+puts "scan_stitch: $gated scan outputs gated by scan_en"
+
 write_db $build/3_3_scan_stitch.odb

@@ -201,8 +201,8 @@ result "routing layers" \
 result "supply layers" $grid_ok "VDD and VSS straps on $power_layers"
 
 # Scan chains: trace each spine chain from its scan_in port through buffers to its scan_out port.
-# The gate that holds a scan_out port low outside shift (an AND with scan_en, scan_stitch.tcl) is
-# followed from its chain input A like a buffer.
+# The gate that holds a scan_out port low outside shift (an AND with scan_en and a port buffer,
+# scan_stitch.tcl) is followed from its chain input A like a buffer.
 proc sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {

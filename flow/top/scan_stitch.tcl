@@ -140,11 +140,14 @@ close $table
 # scan_en, placed at the port: in func and mbist, where scan_en is held low, the port stays low and
 # no path runs from a chain end, inside a slice or in the spine, across the block to the west edge;
 # in shift the port follows its chain. The chain's net is renamed, since write_verilog joins a net
-# that carries a port's name to the port.
+# that carries a port's name to the port. A buffer stands between each gate and its port, as at
+# every other port: buffer_ports in the next stage skips these outputs, which case analysis holds
+# low, and sign-off's electrical check failed on 96 ports that met logic directly (run T08).
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set scan_en_net [[$block findBTerm scan_en] getNet]
-if {$and_master eq "NULL" || $scan_en_net eq "NULL"} {
-  error "scan_stitch: no AND2x2_ASAP7_75t_L or no scan_en net for the scan output gates"
+if {$and_master eq "NULL" || $buffer_master eq "NULL" || $scan_en_net eq "NULL"} {
+  error "scan_stitch: no AND2x2_ASAP7_75t_L, BUFx4_ASAP7_75t_L or scan_en net for the scan output gates"
 }
 set gated 0
 foreach bterm [$block getBTerms] {
@@ -159,12 +162,18 @@ foreach bterm [$block getBTerms] {
   set port_net [odb::dbNet_create $block $name]
   $bterm connect $port_net
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$bit"]
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$bit"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect $scan_en_net
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gate_net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $port_net
   set box [$bterm getBBox]
   set y [expr {max([$core yMin], min([$core yMax] - [[$gate getMaster] getHeight], ([$box yMin] + [$box yMax]) / 2))}]
-  $gate setLocation [expr {[$core xMin] + [ord::microns_to_dbu 1.0]}] $y
+  $buffer setLocation [expr {[$core xMin] + [ord::microns_to_dbu 1.0]}] $y
+  $buffer setPlacementStatus PLACED
+  $gate setLocation [expr {[$core xMin] + [ord::microns_to_dbu 2.0]}] $y
   $gate setPlacementStatus PLACED
   incr gated
 }

@@ -171,6 +171,16 @@ name in this folder.
      - 0
      - 0
      - 4,316.6 at global route
+   * - T08
+     - top
+     - c395bce, on the slice views of R1
+     - final; sign-off in part: electrical failed (scan_out port buffers)
+     - +31.4 at sign-off
+     - 0
+     - +11.0 at sign-off
+     - 0
+     - 0
+     - 4,324.4 at global route
 
 RTL freeze
 ----------
@@ -184,4 +194,10 @@ gate-level runs (T03, T04), where the slices are simulated as RTL. The first
 form kept the flags behind an ifdef, which sign-off's design check refuses;
 the second has them in plain RTL. Synthesis reruns byte for byte on the same
 RTL, but any edit of these files changed the mapped slice netlist, so the
-slice was rebuilt in the release run.
+slice was rebuilt in the release run. A third, 0d18af7, arms the collar's
+check (``a_select_idle``) the same way and makes all three slice modules
+count a reset from its fourth consecutive low edge: sign-off's gate-level
+runs on R1's top netlists fired the collar's check at 0 ns, and once it was
+armed, the window's and the search control's at 5 to 8 ns, because the
+slice's reset passes the spine's reset registers, which a random start can
+leave low for two edges before the real reset arrives.

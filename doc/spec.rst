@@ -346,8 +346,9 @@ Balanced to the latest register, the spine was clocked 65 to 100 ps after the
 point that the budgets assume, and the slices' row registers missed hold into
 the spine.
 
-Insertion budget at SS, with the figures of run R1 (extracted parasitics,
-``make targets``):
+Insertion budget at SS, with the figures of run R2 (extracted parasitics,
+``make targets``; the slice's mean from its view session, the spine's from
+sign-off's clock arrival figure):
 
 .. list-table::
    :header-rows: 1
@@ -357,14 +358,20 @@ Insertion budget at SS, with the figures of run R1 (extracted parasitics,
      - measured
    * - slice ``clk`` pin to the slice's registers
      - at most 320 ps, mean about 235 ps
-     - 208.2 to 310.3 ps, mean 232.8 ps
+     - 185.7 to 322.7 ps, mean 232.9 ps (the latest 2.7 ps over)
    * - top ``clk`` port to the slice ``clk`` pins
      - at most 210 ps
-     - 164.1 to 206.2 ps
+     - 175.9 to 221.4 ps (11.4 ps over)
    * - top ``clk`` port to the spine's registers
      - a slice pin's arrival plus the slice's mean, within the port skew
        limit at the port registers
-     - 379.9 to 524.4 ps, mean 436 ps
+     - 354.6 to 516.5 ps, mean 431.6 ps
+
+Run R2 exceeds two of these budgets, the latest slice register by 2.7 ps and
+the latest slice pin by 11.4 ps (R1: 310.3 and 206.2 ps). No script checks
+them; sign-off's clock checks, its port skew and flat timing across both
+levels pass on R2 all the same. The cause was not analysed: the slice's tree
+and the top's tree to the slices were both built again in R2.
 
 Every picosecond outside the common path is derated by 5% in opposite
 directions for launch and capture, so the tree is kept as short as this

@@ -342,9 +342,14 @@ shift, when the slices' row_valid registers carry scan data. Since commit
 9853d9c the spine's checks are armed by a reset seen at two edges and turned
 off by test mode until the next reset; the flags feed only the assertions,
 so synthesis removes them. Gatesim then passed 24 of 24 on the slice (runs
-S06 and S07). The slice's own modules (window, search control) keep their
-assertions gated by reset alone, since a change there rebuilds the slice;
-they are not in any gate-level run, where the slice is a netlist.
+S06 and S07). At the top, where the slices are simulated as RTL, the
+slice's own checks fired at 0 ns too (runs T03, T04 and R1). Commits c6faf8f
+and d26db04 armed the window's and the search control's checks, and 0d18af7
+the BIST collar's; since the slice's reset passes the spine's reset
+registers, which a random start can leave low for two edges before the real
+reset arrives, the slice's checks arm at the fourth consecutive low reset
+edge. With them, sign-off's gatesim at the top passed 24 of 24 on the dev
+build T08 and in run R2.
 
 BIST on the netlist
 -------------------
@@ -363,8 +368,8 @@ arrives within 3,000 cycles. Outputs go to ``build/checks/bist_netlist`` or
 ``BIST_NETLIST_OUT``.
 
 On runs S07 and T04 it passed in about five minutes, four of them spent
-building the bench: 18 BISTs, each result after 2,583 cycles. On run R1 it
-passed the same way (264 s). With ``BIST_NETLIST_CLEAN_ARGS="+fail_slice=ne +fail_sram=3
+building the bench: 18 BISTs, each result after 2,583 cycles. On runs R1
+and R2 it passed the same way (264 s and 240 s). With ``BIST_NETLIST_CLEAN_ARGS="+fail_slice=ne +fail_sram=3
 +fail_bit=5 +fail_kind=stuck1"`` the clean run carries a failing macro, and
 the script fails with "clean: BIST 1: result 030080, expected 020000".
 
@@ -381,8 +386,9 @@ Where a fault can be planted:
        routed netlist)
      - yes, the macro instances keep ``u_sram<m>`` in their names
    * - sign-off's gatesim of ``ibc_top`` (the slices as RTL)
-     - yes by the same instance names; in run R1 every run stops at 0 ns on
-       the collar's own check (``signoff/pending``), so no fault is reached
+     - yes by the same instance names; in run R1 every run stopped at 0 ns
+       on the collar's own check, and in run R2 all 24 runs pass, the
+       failing-macro run ``test=bist_fail`` among them
    * - ``make bist-netlist`` (both final netlists)
      - yes
    * - ``make xcheck`` and ``make scan-sim`` (Icarus)
@@ -415,8 +421,8 @@ that the top's own analysis chooses (``scripts/flat_reference.tcl``), not
 from the mean over the slices' registers too. Each mode and corner ends in a
 PASS or FAIL line, and ``make flat-timing`` fails on a miss.
 
-On run R1 flat timing meets setup and hold in every mode at SS and FF: worst
-setup +4.1 ps at SS, worst hold +4.5 ps at FF, +22.3 ps across the slice
-boundary at FF in shift (``runs/R1/flat_summary.txt``). With the corrected
+On run R2 flat timing meets setup and hold in every mode at SS and FF: worst
+setup +7.7 ps at SS, worst hold +3.7 ps at FF, +16.6 ps across the slice
+boundary at FF (``runs/R2/flat_summary.txt``; R1: +4.1, +4.5 and +22.3 ps). With the corrected
 views, the top's analysis and the flat one agree within 4.4 to 7.9 ps on the
 boundary clock-to-output (run T05), which the top's 15 ps hold margin covers.

@@ -181,6 +181,26 @@ name in this folder.
      - 0
      - 0
      - 4,324.4 at global route
+   * - R2 (S09)
+     - slice
+     - 334aeae (built at c395bce), make signoff from a clean checkout
+     - SIGNOFF PASS
+     - +4.2 at sign-off
+     - 0
+     - +7.2 at sign-off
+     - 0
+     - 0
+     - 6,957.6
+   * - R2 (T09)
+     - top
+     - 334aeae (built at 6a83b73), make signoff from a clean checkout
+     - SIGNOFF PASS; flat timing met; own checks passed
+     - +20.2 at sign-off; flat +7.7
+     - 0
+     - +3.7 at sign-off; flat +3.7
+     - 0
+     - 0
+     - 4,212.0
 
 RTL freeze
 ----------

@@ -378,6 +378,14 @@ directions for launch and capture, so the tree is kept as short as this
 balance allows: its only delay buffers are the chain that brings the spine's
 registers to the slices' mean.
 
+After the tree builder, the top's tree stage (``flow/top/cts.tcl``) moves
+every register that hangs on a net driving clock buffers to the nearest leaf
+buffer of that net, cuts every leaf whose registers span more than 40 um in
+two at the widest gap (the job data registers behind ``u_job_ctrl``'s clock
+gate sit beside the slices that they feed, north and south), and moves each
+leaf buffer to the middle of its registers, so that no clock pin is far from
+its driver. The top's clock pins read 33.9 ps of slew at TT on run R2.
+
 The top repairs hold to a 15 ps margin at FF. Its analysis times the slices
 through their Liberty views, which read a boundary register's clock-to-output
 4 to 8 ps later than flat timing does (run T05), since the view takes the

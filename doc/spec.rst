@@ -298,6 +298,14 @@ The sizes below are those of runs S06 and T03 (commit cda6894).
      - 346.2 x 263.5 um, 1.314 to 1
      - two slices and the spine across, two slices and the channel down
 
+The floorplan stage computes the slice's core from the synthesized cell
+area each time, so its size follows synthesis: 142.236 x 125.280 um in run
+R2 (47,017 cells). Scan flops, repair and hold buffers and the clock tree come after
+the floorplan is sized, so the slice's floorplan check accepts a placed
+utilization from 51% to 59% of the core less the SRAMs: 2 points under the
+53% target for a netlist that repair shrinks, and 6 over for what the later
+stages add (5.2 points in run R2: hold 3.4, repair 1.2, clock tree 0.6).
+
 Inside the slice the four SRAMs sit flush with the north-east corner as two
 mirrored pairs, MY and R0, whose pin edges face a 12 um channel that holds
 the collars and the read registers. Logic fills the L between the SRAMs and

@@ -2,7 +2,7 @@
 # The specification's targets that signoff does not measure, at both levels
 # Floorplan items come from the floorplan checks' own lines; cell mix and clock from targets_level.tcl.
 # Environment: TARGETS_SLICE_DB, TARGETS_TOP_DB, TARGETS_CLOCK (0 leaves the clock out),
-# TARGETS_SLICE_SPEF and TARGETS_TOP_SPEF (optional), TARGETS_TIMEOUT (s)
+# TARGETS_SLICE_SPEF and TARGETS_TOP_SPEF (optional), TARGETS_TIMEOUT (s), TARGETS_THREADS
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -15,7 +15,22 @@ set slice_db [setting TARGETS_SLICE_DB build/slice/3_3_place.odb]
 set top_db [setting TARGETS_TOP_DB build/top/3_4_place.odb]
 set with_clock [setting TARGETS_CLOCK 1]
 set limit [setting TARGETS_TIMEOUT 600]
+set threads [setting TARGETS_THREADS 4]
 set slvt_limit 28.0
+
+# Clock insertion at SS, the specification's budget (Clocking)
+set slice_insertion_limit 320.0
+set slice_pin_limit 210.0
+
+# Register clock spread at SS, release 1.2 targets
+set slice_spread_limit 70.0
+set spine_spread_limit 90.0
+set level_spread_limit 110.0
+
+# Hold buffers in the final databases, release 1.2 targets
+set slice_hold_limit 2000
+set top_hold_limit 1500
+
 set failures 0
 
 proc verdict {ok item detail} {
@@ -23,22 +38,26 @@ proc verdict {ok item detail} {
   if {!$ok} {
     incr failures
   }
-  puts [format "targets: %-4s %-34s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+  puts [format "targets: %-4s %-38s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+}
+
+proc figure {item detail} {
+  puts [format "targets: %-4s %-38s %s" INFO $item $detail]
 }
 
 proc not_measured {item why} {
   global failures
   incr failures
-  puts [format "targets: %-4s %-34s NOT MEASURED, %s" FAIL $item $why]
+  puts [format "targets: %-4s %-38s NOT MEASURED, %s" FAIL $item $why]
 }
 
 # One OpenROAD run under a time limit; its output, or an error that names it
 proc run_openroad {script environment log} {
-  global limit
+  global limit threads
   foreach {name value} $environment {
     set ::env($name) $value
   }
-  if {[catch {exec timeout $limit openroad -no_init -threads 4 -exit $script > $log 2>@1} message options]} {
+  if {[catch {exec timeout $limit openroad -no_init -threads $threads -exit $script > $log 2>@1} message options]} {
     set code [dict get $options -errorcode]
     if {[lindex $code 0] ne "CHILDSTATUS"} {
       error "$script did not run: $message"
@@ -123,6 +142,8 @@ foreach {level db sdc libs spef} [list \
     if {[regexp {^level: cells (\d+) slvt (\d+)} $line -> cells slvt]} {
       dict set figures $level cells $cells
       dict set figures $level slvt $slvt
+    } elseif {[regexp {^level: hold buffers (\d+) in modules (\d+) delay cells (\d+)} $line -> count inside delay]} {
+      dict set figures $level hold [list $count $inside $delay]
     } elseif {[regexp {^level: block ibc_slice (\d+)} $line -> count]} {
       dict set figures $level slices $count
     } elseif {[regexp {^level: clock none, (.*)$} $line -> why]} {
@@ -130,7 +151,7 @@ foreach {level db sdc libs spef} [list \
     } elseif {[regexp {^level: clock (\w+) (\d+) pins (\S+) (\S+) ps, (.*)$} $line -> group pins early late source]} {
       dict set figures $level clock_$group [list $pins $early $late $source]
     } elseif {[regexp {^level: area (\w+) (\S+) um2 (\S+)%} $line -> origin um2 percent]} {
-      puts "targets: $level cell area from $origin $um2 um2, $percent% of the core less the macros"
+      figure "$level cell area from $origin" "$um2 um2, $percent% of the core less the macros"
     }
   }
 }
@@ -163,37 +184,91 @@ if {[dict exists $figures slice cells] && [dict exists $figures top cells] && [d
   not_measured "SLVT share of all levels" "a level's cell count or slice count is missing"
 }
 
-# clock skew and insertion delay. The specification sets no figure for them,
-# so a measured value passes and is recorded.
-if {!$with_clock} {
-  puts "targets: clock skew and insertion delay left out (placed databases, no clock tree)"
-} else {
-  foreach level {slice top} {
-    if {[dict exists $figures $level clock_none]} {
-      not_measured "$level clock skew, insertion" "no clock tree: [dict get $figures $level clock_none]"
-    } elseif {![dict exists $figures $level clock_registers]} {
-      not_measured "$level clock skew, insertion" "no clock figures in $build/level_$level.log"
-    } else {
-      lassign [dict get $figures $level clock_registers] pins early late source
-      set detail [format "skew %.1f ps, insertion %.1f to %.1f ps over %d flops" [expr {$late - $early}] $early $late $pins]
-      if {[dict exists $figures $level clock_srams]} {
-        lassign [dict get $figures $level clock_srams] - sram_early sram_late
-        append detail [format ", SRAMs %.1f to %.1f ps" $sram_early $sram_late]
-      }
-      verdict 1 "$level clock skew, insertion" "$detail (SS, $source)"
-    }
+# Clock figures of one group, or a failure that says why they are missing
+proc clock_of {level group item} {
+  global figures build
+  if {[dict exists $figures $level clock_none]} {
+    not_measured $item "no clock tree: [dict get $figures $level clock_none]"
+    return {}
   }
-  if {[dict exists $figures slice clock_registers] && [dict exists $figures top clock_blocks]
-      && [dict exists $figures top clock_registers]} {
-    lassign [dict get $figures slice clock_registers] - slice_early slice_late
-    lassign [dict get $figures top clock_blocks] - pin_early pin_late
-    lassign [dict get $figures top clock_registers] - spine_early spine_late
+  if {![dict exists $figures $level clock_$group]} {
+    not_measured $item "no $group clock figures in $build/level_$level.log"
+    return {}
+  }
+  return [dict get $figures $level clock_$group]
+}
+
+# Clock insertion and register spread at SS
+# SRAM clock pins are kept out of the register spread, since an SRAM clock offset
+# can be deliberate. Their figures are printed beside it.
+if {!$with_clock} {
+  puts "targets: clock insertion, spread and hold buffers left out (placed databases, no clock tree)"
+} else {
+  set slice_registers [clock_of slice registers "slice register clock"]
+  if {[llength $slice_registers]} {
+    lassign $slice_registers pins early late source
+    verdict [expr {$late <= $slice_insertion_limit}] [format "slice clock insertion, at most %g ps" $slice_insertion_limit] \
+      [format "latest register %.1f ps from the slice clk pin, %.1f to %.1f ps over %d flops (SS, %s)" \
+      $late $early $late $pins $source]
+    verdict [expr {$late - $early <= $slice_spread_limit}] [format "slice register spread, at most %g ps" $slice_spread_limit] \
+      [format "%.1f ps, %.1f to %.1f ps (SS, %s)" [expr {$late - $early}] $early $late $source]
+  }
+  set slice_srams [clock_of slice srams "slice SRAM clock"]
+  if {[llength $slice_srams]} {
+    lassign $slice_srams pins early late source
+    figure "slice SRAM clock arrival" [format "%.1f to %.1f ps over %d SRAMs, spread %.1f ps (SS, %s)" \
+      $early $late $pins [expr {$late - $early}] $source]
+  }
+
+  set slice_pins [clock_of top blocks "slice clk pin arrival"]
+  if {[llength $slice_pins]} {
+    lassign $slice_pins pins early late source
+    verdict [expr {$late <= $slice_pin_limit}] [format "slice clk pin arrival, at most %g ps" $slice_pin_limit] \
+      [format "latest slice pin %.1f ps from the top clk port, %.1f to %.1f ps over %d pins (SS, %s)" \
+      $late $early $late $pins $source]
+  }
+  set spine_registers [clock_of top registers "spine register clock"]
+  if {[llength $spine_registers]} {
+    lassign $spine_registers pins early late source
+    figure "spine clock insertion" [format "%.1f to %.1f ps over %d flops (SS, %s)" $early $late $pins $source]
+    verdict [expr {$late - $early <= $spine_spread_limit}] [format "spine register spread, at most %g ps" $spine_spread_limit] \
+      [format "%.1f ps, %.1f to %.1f ps (SS, %s)" [expr {$late - $early}] $early $late $source]
+  }
+
+  # Every slice has the same tree, so its registers span the earliest pin plus its earliest
+  # register to the latest pin plus its latest register.
+  if {[llength $slice_registers] && [llength $slice_pins] && [llength $spine_registers]} {
+    lassign $slice_registers - slice_early slice_late
+    lassign $slice_pins - pin_early pin_late
+    lassign $spine_registers - spine_early spine_late
     set early [expr {min($spine_early, $pin_early + $slice_early)}]
     set late [expr {max($spine_late, $pin_late + $slice_late)}]
-    verdict 1 "clock across levels" [format "skew %.1f ps, insertion %.1f to %.1f ps (slice pins %.1f to %.1f ps)" \
-      [expr {$late - $early}] $early $late $pin_early $pin_late]
-  } elseif {![dict exists $figures slice clock_none] && ![dict exists $figures top clock_none]} {
-    not_measured "clock across levels" "figures of a level are missing"
+    figure "clock insertion across levels" [format "%.1f to %.1f ps, slice registers %.1f to %.1f ps, spine %.1f to %.1f ps" \
+      $early $late [expr {$pin_early + $slice_early}] [expr {$pin_late + $slice_late}] $spine_early $spine_late]
+    verdict [expr {$late - $early <= $level_spread_limit}] [format "spread across levels, at most %g ps" $level_spread_limit] \
+      [format "%.1f ps, %.1f to %.1f ps" [expr {$late - $early}] $early $late]
+    if {[llength $slice_srams]} {
+      lassign $slice_srams - sram_early sram_late
+      figure "SRAM clock arrival across levels" [format "%.1f to %.1f ps" \
+        [expr {$pin_early + $sram_early}] [expr {$pin_late + $sram_late}]]
+    }
+  } else {
+    not_measured "spread across levels" "the figures of a level are missing"
+  }
+
+  # hold buffers of each level
+  foreach {level hold_limit} [list slice $slice_hold_limit top $top_hold_limit] {
+    if {[dict exists $figures $level clock_none]} {
+      not_measured "$level hold buffers" "no clock tree, so no hold repair: [dict get $figures $level clock_none]"
+      continue
+    }
+    if {![dict exists $figures $level hold]} {
+      not_measured "$level hold buffers" "no hold buffer count in $build/level_$level.log"
+      continue
+    }
+    lassign [dict get $figures $level hold] count inside delay
+    verdict [expr {$count <= $hold_limit}] [format "%s hold buffers, at most %d" $level $hold_limit] \
+      [format "%d hold<N> instances (%d in modules), %d HB delay cells" $count $inside $delay]
   }
 }
 

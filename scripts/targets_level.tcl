@@ -16,6 +16,9 @@ set block [ord::get_db_block]
 set cells 0
 set slvt 0
 set blocks {}
+set hold_buffers 0
+set hold_in_modules 0
+set delay_cells 0
 set area [dict create hold 0.0 clock 0.0 repair 0.0 netlist 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -37,9 +40,21 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
+  if {[string match HB* [$master getName]]} {
+    incr delay_cells
+  }
+
+  # Some of the resizer's hold buffers carry a module path (u_template/hold12),
+  # so the count matches hold<N> on the name's last part.
+  set name [lindex [split [$inst getName] /] end]
+  if {[regexp {^hold\d+$} $name]} {
+    incr hold_buffers
+    if {$name ne [$inst getName]} {
+      incr hold_in_modules
+    }
+  }
 
   # Cell area by origin: hold repair, clock tree, other repair buffers, the netlist's own cells
-  set name [lindex [split [$inst getName] /] end]
   if {[string match hold* $name]} {
     set origin hold
   } elseif {[regexp {^(clkbuf|clkload|delaybuf|cts)} $name]} {
@@ -52,6 +67,7 @@ foreach inst [$block getInsts] {
   dict set area $origin [expr {[dict get $area $origin] + [$master getWidth] * [$master getHeight] / 1e6}]
 }
 puts "level: cells $cells slvt $slvt"
+puts "level: hold buffers $hold_buffers in modules $hold_in_modules delay cells $delay_cells"
 set core [$block getCoreArea]
 set free [expr {([$core xMax] - [$core xMin]) * ([$core yMax] - [$core yMin]) / 1e6}]
 foreach inst [$block getInsts] {

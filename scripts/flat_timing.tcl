@@ -1,4 +1,4 @@
-# Flat timing of the routed top in one mode at one corner, with every slice copy as its own netlist and SPEF.
+# Flat timing and clock tree slew of the routed top in one mode at one corner, with every slice copy as its own netlist and SPEF.
 # Run from the project root in sta or openroad: make flat-timing (FLAT_MODE, FLAT_CORNER, FLAT_* files, FLAT_OUT).
 
 set project_root [file dirname [file dirname [file normalize [info script]]]]
@@ -162,6 +162,81 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # gated registers untimed in shift. The gates are open in shift, so test_mode is left free there.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports test_mode]
+}
+
+# Clock tree slew in each slice copy and the spine
+if {[sta::unit_scale_abbrev_suffix time] ne "ps"} {
+  error "flat_timing: time unit is not ps"
+}
+set parts [concat $slices spine]
+foreach part $parts {
+  set tree_pins($part) {}
+}
+foreach pin [get_fanout -from [get_property [get_clocks clk] sources] -flat] {
+  if {[get_property $pin is_port]} continue
+  set name [get_full_name $pin]
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= 0} {
+    error "flat_timing: no clock slew at $name, read '$slew'"
+  }
+  set part [lindex [split $name /] 0]
+  if {$part ni $slices} {
+    set part spine
+  }
+  lappend tree_pins($part) [list $name $slew]
+}
+
+# The fanout stops at register clock pins, so a register missing from it has lost its clock.
+set tree_names {}
+foreach part $parts {
+  foreach entry $tree_pins($part) {
+    dict set tree_names [lindex $entry 0] 1
+  }
+}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $tree_names [get_full_name $pin]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  error "flat_timing: [llength $unclocked] register clock pins outside the clock tree, [lrange $unclocked 0 4]"
+}
+
+# The specification's 60 ps limit holds at TT. SS and FF print their figures only.
+set slew_limit 60.0
+set over_limit 0
+set slew_report [open $out/${tag}_clock_slew.rpt w]
+puts $slew_report [format "%-12s %-72s %8s" part pin "slew ps"]
+foreach part $parts {
+  set sorted [lsort -real -decreasing -index 1 $tree_pins($part)]
+  if {![llength $sorted]} {
+    close $slew_report
+    error "flat_timing: no clock tree pins in $part"
+  }
+  set part_over 0
+  foreach entry $sorted {
+    lassign $entry name slew
+    if {$slew <= $slew_limit} break
+    puts $slew_report [format "%-12s %-72s %8.1f" $part $name $slew]
+    incr part_over
+  }
+  lassign [lindex $sorted 0] worst_pin worst_slew
+  puts [format "flat_clock_slew: %s %s %-10s %6d pins, worst %s %.1f ps, %d above %.0f ps" \
+    $mode $corner $part [llength $sorted] $worst_pin $worst_slew $part_over $slew_limit]
+  incr over_limit $part_over
+}
+close $slew_report
+if {$corner ne "TT"} {
+  puts "flat_clock_slew: read $mode $corner"
+} else {
+  puts [format "flat_clock_slew: %s %s %s, %d pins above %.0f ps" \
+    [expr {$over_limit ? {FAIL} : {PASS}}] $mode $corner $over_limit $slew_limit]
+}
+
+# TT is read for the clock tree slew only
+if {$corner eq "TT"} {
+  exit
 }
 
 # Worst paths of the whole design, and of the paths that cross a slice boundary

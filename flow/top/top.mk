@@ -85,11 +85,13 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_SLICE_GDS)
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
 	@! grep -E "ERROR" $(TOP_DIR)/logs/gds.log
 
-# Flat timing: both levels' final netlists and SPEF, every mode at SS and FF, one sta session each
+# Flat timing: both levels' final netlists and SPEF, every mode at SS and FF, one sta session each.
+# Every session reads the clock tree slew too, and a TT session in each mode reads only that.
 FLAT_DIR := $(TOP_DIR)/flat
 FLAT_SLICE_DB ?= $(abspath build/slice/6_final.odb)
 FLAT_MODES := func mbist shift
 FLAT_CORNERS := SS FF
+FLAT_SLEW_CORNERS := SS TT FF
 $(FLAT_DIR)/ibc_slice.v $(FLAT_DIR)/ibc_slice.spef &: $(FLAT_SLICE_DB) $(TOP_FLOW)/extract_slice.tcl
 	@mkdir -p $(FLAT_DIR)
 	FLAT_DIR=$(FLAT_DIR) FLAT_SLICE_DB=$(FLAT_SLICE_DB) openroad -no_init -threads $(TOP_THREADS) -exit \
@@ -100,17 +102,17 @@ $(FLAT_DIR)/ibc_top_stitched.spef: $(TOP_DIR)/6_final.spef $(FLAT_DIR)/ibc_slice
 	python3 scripts/stitch_spef.py --top $(TOP_DIR)/6_final.spef --slice $(FLAT_DIR)/ibc_slice.spef --out $@
 
 flat-timing: $(TOP_DIR)/6_final.v $(FLAT_DIR)/ibc_top_stitched.spef $(FLAT_DIR)/ibc_slice.v $(FLAT_DIR)/ibc_slice.spef
-	@rm -f $(FLAT_DIR)/summary.txt $(FLAT_DIR)/reference.txt
-	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	@rm -f $(FLAT_DIR)/summary.txt $(FLAT_DIR)/reference.txt $(FLAT_DIR)/clock_slew.txt
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_SLEW_CORNERS); do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_TOP_SPEF=$(TOP_DIR)/6_final.spef \
 	  FLAT_SLICE_VIEW=$(TOP_VIEWS)/ibc_slice_$$(echo $$corner | tr A-Z a-z).lib \
 	  sta -no_init -no_splash -exit scripts/flat_reference.tcl > $(FLAT_DIR)/reference_$${mode}_$$corner.log 2>&1 & \
 	done; done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
-	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_SLEW_CORNERS); do \
 	  grep -h "^flat_reference: " $(FLAT_DIR)/reference_$${mode}_$$corner.log >> $(FLAT_DIR)/reference.txt \
 	    || { echo "flat reference $$mode $$corner did not finish"; failed=1; }; \
 	done; done; test $$failed = 0
-	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_SLEW_CORNERS); do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR) FLAT_REFERENCE=$(FLAT_DIR)/reference.txt \
 	  FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_STITCHED_SPEF=$(FLAT_DIR)/ibc_top_stitched.spef \
 	  FLAT_SLICE_NETLIST=$(FLAT_DIR)/ibc_slice.v FLAT_SLICE_SPEF=$(FLAT_DIR)/ibc_slice.spef \
@@ -121,7 +123,13 @@ flat-timing: $(TOP_DIR)/6_final.v $(FLAT_DIR)/ibc_top_stitched.spef $(FLAT_DIR)/
 	    || { echo "flat timing $$mode $$corner did not finish:"; grep -E "Error|error" $(FLAT_DIR)/$${mode}_$$corner.log | head -5; failed=1; }; \
 	  grep -q "^flat_timing: PASS $$mode $$corner" $(FLAT_DIR)/$${mode}_$$corner.log \
 	    || { echo "flat timing $$mode $$corner: not met"; failed=1; }; \
-	done; done; cat $(FLAT_DIR)/summary.txt; exit $$failed
+	done; done; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_SLEW_CORNERS); do \
+	  verdict=$$(test $$corner = TT && echo PASS || echo read); \
+	  grep -h "^flat_clock_slew: " $(FLAT_DIR)/$${mode}_$$corner.log >> $(FLAT_DIR)/clock_slew.txt || true; \
+	  grep -q "^flat_clock_slew: $$verdict $$mode $$corner" $(FLAT_DIR)/$${mode}_$$corner.log \
+	    || { echo "flat clock slew $$mode $$corner: not $$verdict"; grep -E "^Error" $(FLAT_DIR)/$${mode}_$$corner.log | head -5 || true; failed=1; }; \
+	done; done; cat $(FLAT_DIR)/summary.txt $(FLAT_DIR)/clock_slew.txt; exit $$failed
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top gds-top flat-timing check-top ci-flow-top early-top
 

@@ -96,20 +96,23 @@ foreach slice $slices {
     [dict get $counts $slice]]
 }
 
-# Worst slack and latest arrival of a set of pins, both rise and fall; an untimed pin reads 1e30
-proc worst {pins} {
-  set slack 1e30
+# Latest arrival and earliest required time at a set of pins over both edges, each edge's required
+# time being its arrival plus its slack; with no timed edge they stay at -1e30 and 1e30
+proc pin_times {pins} {
   set arrival -1e30
+  set required 1e30
   foreach pin $pins {
-    set slack [expr {min($slack, [get_property $pin slack_max])}]
     foreach edge {rise fall} {
-      set value [get_property $pin arrival_max_$edge]
-      if {abs($value) < 1e20} {
-        set arrival [expr {max($arrival, $value)}]
+      set time [get_property $pin arrival_max_$edge]
+      set slack [get_property $pin slack_max_$edge]
+      if {abs($time) > 1e20} continue
+      set arrival [expr {max($arrival, $time)}]
+      if {abs($slack) < 1e20} {
+        set required [expr {min($required, $time + $slack)}]
       }
     }
   }
-  return [list $slack $arrival]
+  return [list $arrival $required]
 }
 
 proc leaf_pins {net direction} {
@@ -122,9 +125,14 @@ proc leaf_pins {net direction} {
   return $found
 }
 
-# Each boundary pin is split at the leaf cells next to it, so the wire that crosses the
-# boundary counts as outside the slice. An input is read at its loads inside the copy, an output
-# at its driver inside and its loads outside.
+# Each boundary pin is split at the leaf cells next to it, so the wire that crosses the boundary
+# counts as outside the slice. The split point is the time the slice's budget gives the data there:
+# the mean plus the budget at an input's loads inside the copy, and the next edge at the mean less
+# the uncertainty and the budget at an output's driver inside. The slice's side is the slack of the
+# copy's own path against that point, and the top's side the slack of the top's path.
+#
+# An output's driver can also feed loads inside the copy, so the top's required time is taken at
+# the loads outside and carried back to the driver: the wire passes each edge unchanged.
 set rows {}
 foreach slice $slices {
   set mean [dict get $means $slice]
@@ -144,26 +152,54 @@ foreach slice $slices {
     if {![llength $inside_net] || ![llength $outside_net]} {
       error "slice_budgets: cannot find both sides of $slice/$port"
     }
+    set allowed [budget $port $direction]
     if {$direction eq "input"} {
-      lassign [worst [leaf_pins $inside_net input]] slack arrival
-      set used [expr {$arrival - $mean}]
+      set loads [leaf_pins $inside_net input]
+      if {![llength $loads]} {
+        error "slice_budgets: $slice/$port has no load inside the copy"
+      }
+      set point [expr {$mean + $allowed}]
+      lassign [pin_times $loads] arrival required
+      set outside [expr {$arrival - $mean}]
+      set top_side [expr {$point - $arrival}]
+      set slice_side [expr {$required - $point}]
     } else {
-      lassign [worst [leaf_pins $outside_net input]] slack -
-      lassign [worst [leaf_pins $inside_net output]] - arrival
-      set used [expr {$period - $setup_uncertainty + $mean - $arrival - $slack}]
+      set drivers [leaf_pins $inside_net output]
+      set loads [leaf_pins $outside_net input]
+      if {[llength $drivers] != 1 || ![llength $loads]} {
+        error "slice_budgets: $slice/$port has [llength $drivers] drivers inside and [llength $loads] loads outside"
+      }
+      set point [expr {$mean + $period - $setup_uncertainty - $allowed}]
+      set driver [lindex $drivers 0]
+      set arrival -1e30
+      set required 1e30
+      foreach edge {rise fall} {
+        set time [get_property $driver arrival_max_$edge]
+        if {abs($time) > 1e20} continue
+        set arrival [expr {max($arrival, $time)}]
+        foreach load $loads {
+          set slack [get_property $load slack_max_$edge]
+          if {abs($slack) < 1e20} {
+            set required [expr {min($required, $time + $slack)}]
+          }
+        }
+      }
+      set outside [expr {$mean + $period - $setup_uncertainty - $required}]
+      set top_side [expr {$required - $point}]
+      set slice_side [expr {$point - $arrival}]
     }
-    if {$slack > 1e20 || $arrival < -1e20} {
+    if {$arrival < -1e20 || $required > 1e20} {
       dict lappend rows [list $slice $group $direction] untimed
       continue
     }
-    set allowed [budget $port $direction]
-    set top_side [expr {$allowed - $used}]
-    dict lappend rows [list $slice $group $direction] [list $allowed $used $top_side [expr {$slack - $top_side}] $slack]
+    set flat [tcl::mathfunc::min {*}[lmap load $loads {get_property $load slack_max}]]
+    dict lappend rows [list $slice $group $direction] [list $allowed $outside $top_side $slice_side $flat]
   }
 }
 
-# One row for each pin group of each copy: the worst bit outside, the least slack on each side
-set failed 0
+# One row for each pin group of each copy: the most spent outside, the least slack on each side
+# and the least flat slack through the pins
+set failures {}
 set table {}
 dict for {key bits} $rows {
   lassign $key slice group direction
@@ -173,22 +209,26 @@ dict for {key bits} $rows {
     lappend table [list $slice $group $direction [budget $group $direction] - - - - [llength $bits] $note]
     continue
   }
-  set used -1e30
+  set outside -1e30
   set top_side 1e30
   set slice_side 1e30
   set flat 1e30
   foreach bit $timed {
-    lassign $bit allowed bit_used bit_top bit_slice bit_flat
-    set used [expr {max($used, $bit_used)}]
+    lassign $bit allowed bit_outside bit_top bit_slice bit_flat
+    set outside [expr {max($outside, $bit_outside)}]
     set top_side [expr {min($top_side, $bit_top)}]
     set slice_side [expr {min($slice_side, $bit_slice)}]
     set flat [expr {min($flat, $bit_flat)}]
   }
-  set note [expr {$top_side < 0 ? "FAIL" : ""}]
-  if {$top_side < 0} {
-    set failed 1
+  set short {}
+  foreach {side slack} [list top $top_side slice $slice_side] {
+    if {$slack < 0} {
+      lappend short $side
+      lappend failures [format "%s %s %s, %s side %.2f ps" $slice $group $direction $side $slack]
+    }
   }
-  lappend table [list $slice $group $direction $allowed [format %.1f $used] [format %.1f $top_side] \
+  set note [expr {[llength $short] ? "FAIL [join $short { and }]" : ""}]
+  lappend table [list $slice $group $direction $allowed [format %.1f $outside] [format %.1f $top_side] \
     [format %.1f $slice_side] [format %.1f $flat] [llength $bits] $note]
 }
 
@@ -196,34 +236,36 @@ set report $out/slice_budgets_$mode.txt
 set handle [open $report w]
 puts $handle [format "%-10s %-11s %-6s %6s %8s %8s %8s %8s %4s" slice group dir budget outside top slice flat bits]
 foreach row $table {
-  puts $handle [format "%-10s %-11s %-6s %6s %8s %8s %8s %8s %4s %s" {*}$row]
+  puts $handle [string trimright [format "%-10s %-11s %-6s %6s %8s %8s %8s %8s %4s %s" {*}$row]]
 }
 close $handle
 set handle [open $report]
 puts -nonewline [read $handle]
 close $handle
 
-# The same groups for the integration notes, each at its worst copy
+# The same groups for the integration notes, each side at the copy where it has least
 set worst {}
 foreach row $table {
-  lassign $row slice group direction allowed used top_side slice_side flat count note
+  lassign $row slice group direction allowed outside top_side slice_side flat count note
   set key [list $group $direction $allowed]
-  if {$used eq "-"} {
-    dict set worst $key [list $note - - -]
+  if {$outside eq "-"} {
+    dict set worst $key [list $note - - - -]
     continue
   }
   if {![dict exists $worst $key]} {
-    dict set worst $key [list $slice $used $top_side $slice_side]
+    dict set worst $key [list $outside $top_side $slice $slice_side $slice]
     continue
   }
-  lassign [dict get $worst $key] worst_slice worst_used worst_top worst_inside
-  set worst_inside [expr {min($worst_inside, $slice_side)}]
+  lassign [dict get $worst $key] worst_outside worst_top top_copy worst_slice slice_copy
   if {$top_side < $worst_top} {
-    lassign [list $slice $used $top_side] worst_slice worst_used worst_top
+    lassign [list $outside $top_side $slice] worst_outside worst_top top_copy
   }
-  dict set worst $key [list $worst_slice $worst_used $worst_top [format %.1f $worst_inside]]
+  if {$slice_side < $worst_slice} {
+    lassign [list $slice_side $slice] worst_slice slice_copy
+  }
+  dict set worst $key [list $worst_outside $worst_top $top_copy $worst_slice $slice_copy]
 }
-set header {group dir budget "worst copy" outside "top slack" "slice slack"}
+set header {group dir budget outside "top slack" "top copy" "slice slack" "slice copy"}
 set lines {}
 foreach key [lsort -index 0 [dict keys $worst]] {
   lappend lines [list "``[lindex $key 0]``" {*}[lrange $key 1 2] {*}[dict get $worst $key]]
@@ -250,8 +292,11 @@ foreach line [concat [list $header] $lines] {
 puts $handle $rule
 close $handle
 
-if {$failed} {
-  puts "slice_budgets: FAIL $mode at $corner, the top uses more than a slice budget allows (see $report)"
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "slice_budgets: FAIL $failure"
+  }
+  puts "slice_budgets: FAIL $mode at $corner, [llength $failures] sides of a slice budget below zero (see $report)"
   exit 1
 }
-puts "slice_budgets: PASS $mode at $corner, every slice pin group within its budget ($report)"
+puts "slice_budgets: PASS $mode at $corner, both sides of every slice pin group within their budget ($report)"

@@ -120,5 +120,13 @@ the top it put 38 loads on one delay buffer and ended further from the
 target (+24.7 ps against +22.9 ps without it), so it is limited to nets of
 fewer than 8 loads.
 
-The input port group is left: its figure comes from the budget's reference
-register and the derates, not from the tree.
+The input port group is left. Its figure comes from the budget's reference
+register and the derates: with every register at the same nominal arrival,
+an input still needs the 5% derate on both clock paths, about 28 ps at FF on
+the top's tree, plus the hold time, the uncertainty and the margin. 528 of the
+top's 706 input endpoints are ``ref_in`` into ``u_passthru/north_stage``,
+which fill 34 leaves of their own in the north band. Clocking those leaves
+early was tried on R2's top: moving the buffers above them one or two tree
+levels up put them on long nets far from the north band, and their registers
+came later (mean capture 275.5 and 278.4 ps at FF against 262.7 ps), so the
+change was dropped.

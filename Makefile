@@ -70,7 +70,8 @@ $(eval $(call slice_stage,scan_stitch,3_2_stitch.odb,$(SLICE_DIR)/3_1_gplace.odb
 $(eval $(call slice_stage,detail_place,3_3_place.odb,$(SLICE_DIR)/3_2_stitch.odb))
 
 # clock tree, then setup and hold repair in the flow mode and hold in shift
-$(eval $(call slice_stage,cts,4_1_cts.odb,$(SLICE_DIR)/3_3_place.odb))
+CLOCK_STAGE_SCRIPTS := flow/common/clock_balance.tcl flow/common/scan_order.tcl
+$(eval $(call slice_stage,cts,4_1_cts.odb,$(SLICE_DIR)/3_3_place.odb $(CLOCK_STAGE_SCRIPTS)))
 $(eval $(call slice_stage,cts_repair,4_2_repair.odb,$(SLICE_DIR)/4_1_cts.odb))
 $(eval $(call slice_stage,shift_hold,4_3_shift.odb,$(SLICE_DIR)/4_2_repair.odb))
 

@@ -3,6 +3,18 @@ source [file dirname [info script]]/settings.tcl
 open_stage $build_dir/3_3_place.odb $slice_sdc
 
 set block [ord::get_db_block]
+
+# Clock balance after the tree builder: branch nets longer than this are
+# split, and a gate's branch within the tolerance of the free registers'
+# mean is left alone. One padding buffer adds about 25 ps at SS.
+set clock_branch_span 60
+set clock_balance_tolerance 12
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+
+# The tree is built to 40 ps at SS on placement parasitics. Built to the
+# 60 ps limit, run R2's routed slices read up to 82 ps at TT at clock buffer
+# inputs inside the gated branches (flat timing of R2).
+set clock_build_slew 40
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # The platform estimates clock wires at 51 ohm/um, about the M2 figure. The
@@ -21,7 +33,7 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-set_max_transition -clock_path $clock_max_slew [get_clocks clk]
+set_max_transition -clock_path $clock_build_slew [get_clocks clk]
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
@@ -132,7 +144,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
         set slew [expr {max($slew, [get_property $pin slew_max])}]
       }
     }
-    if {$slew > $clock_max_slew} {
+    if {$slew > $clock_build_slew} {
       replace_cell [$inst getName] [lindex $sizes [expr {$size + 1}]]
       incr resized
     }
@@ -143,6 +155,24 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   estimate_parasitics -placement
 }
+
+# Root buffers to the clk pin. The tree builder leaves them at the tree's
+# centre, 70 um from the pin, and the top's driver then reached them over
+# that wire with 104 to 110 ps of slew (flat timing of run T05).
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  $inst setLocation [expr {[$pin_box xMax] + 1000}] [$pin_box yMin]
+  puts "cts: root buffer [$inst getName] to the clk pin"
+}
+
+# Registers off branch nets, long branches split, gated branches balanced
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/../common/clock_balance.tcl
+rehang_branch_registers
+split_long_branches $clock_branch_span
+balance_clock_gates $clock_balance_tolerance $clock_pad_buffer 8
 
 # clock buffers to legal sites
 detailed_placement
@@ -155,5 +185,12 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 report_cts
+
+# Scan chains in clock order
+source [file dirname [info script]]/../common/scan_order.tcl
+set ordered [order_scan_chains scan_out_buffer_*]
+if {$ordered != [llength [get_ports scan_in*]]} {
+  error "cts: $ordered scan chains reordered, [llength [get_ports scan_in*]] scan_in ports"
+}
 
 write_db $build_dir/4_1_cts.odb

@@ -9,6 +9,14 @@ source [file dirname [file normalize [info script]]]/load.tcl
 
 set block [ord::get_db_block]
 
+# Clock balance after the tree stage: branch nets longer than this are
+# split, and a gate's branch within the tolerance of the free registers' mean
+# is left alone. One padding buffer adds about 25 ps. Run R2's flat timing
+# read 108 ps of slew at TT at a buffer input on u_job_ctrl's gated clock.
+set clock_branch_span 60
+set clock_balance_tolerance 12
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+
 # The bands have kept the pass-through and output registers at their edges through placement. They go now,
 # because detailed placement keeps every cell outside it out, which would push the clock, hold and
 # repair buffers of those registers out of the band and back across its edge.
@@ -201,6 +209,12 @@ foreach net [$block getNets] {
 }
 puts "cts: $moved leaf buffers moved to their registers"
 
+# Long branch nets split, gated branches balanced against the free registers
+set_propagated_clock [all_clocks]
+source $flow_dir/../common/clock_balance.tcl
+split_long_branches $clock_branch_span
+balance_clock_gates $clock_balance_tolerance $clock_pad_buffer 8
+
 # Clock buffers to legal sites
 detailed_placement
 check_placement
@@ -213,5 +227,12 @@ estimate_parasitics -placement
 report_cts
 report_clock_skew
 report_clock_latency
+
+# Spine scan chains in clock order
+source $flow_dir/../common/scan_order.tcl
+set ordered [order_scan_chains scan_out_gate_*]
+if {$ordered != $spine_scan_chains} {
+  error "cts: $ordered scan chains reordered, $spine_scan_chains spine chains stitched"
+}
 
 write_db $build/4_1_cts.odb

@@ -52,7 +52,7 @@ $(eval $(call top_stage,detail_place,3_4_place.odb,$(TOP_DIR)/3_3_scan_stitch.od
 
 # clock tree, setup and hold repair in func, hold in shift
 TOP_FIGURES := $(TOP_FLOW)/figures.tcl
-$(eval $(call top_stage,cts,4_1_cts.odb,$(TOP_DIR)/3_4_place.odb $(TOP_VIEWS)/ibc_slice_cts_ss.lib))
+$(eval $(call top_stage,cts,4_1_cts.odb,$(TOP_DIR)/3_4_place.odb $(TOP_VIEWS)/ibc_slice_cts_ss.lib $(CLOCK_STAGE_SCRIPTS)))
 $(eval $(call top_stage,cts_repair,4_2_cts_repair.odb,$(TOP_DIR)/4_1_cts.odb $(TOP_FIGURES)))
 $(eval $(call top_stage,hold_shift,4_3_hold_shift.odb,$(TOP_DIR)/4_2_cts_repair.odb $(TOP_FIGURES)))
 

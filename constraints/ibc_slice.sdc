@@ -86,18 +86,25 @@ if {$mode eq "shift"} {
       lappend other_inputs $port
     }
   }
+  # The budgets count from the mean register arrival, but setup takes the
+  # reference register at its late arrival, 22 ps after the mean on run R2,
+  # and in the top the late derate of the top's tree lands on the slice's
+  # launch as well, 11.5 ps on R2. Every output budget outside the slice is
+  # therefore held here with an allowance on top.
+  set mean_allowance 35
+
   set_input_delay {*}$outside -max 500 $other_inputs
   set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max 500 [all_outputs]
+  set_output_delay {*}$outside -max [expr {500 + $mean_allowance}] [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 
   # The best select, pick registers and row return in the spine need most
   # of the period.
   set_input_delay {*}$outside -max 650 $loop_inputs
-  set_output_delay {*}$outside -max 650 $loop_outputs
+  set_output_delay {*}$outside -max [expr {650 + $mean_allowance}] $loop_outputs
 
   # row_valid selects the spine's 168-bit row mux: the OR of the four slices'
   # valids, the wire across the spine and a buffer tree of about 170 loads,
   # 670 to 701 ps in the flat analysis of run R1.
-  set_output_delay {*}$outside -max 720 [get_ports row_valid]
+  set_output_delay {*}$outside -max [expr {720 + $mean_allowance}] [get_ports row_valid]
 }

@@ -98,3 +98,8 @@ build = "openroad -no_init -exit tests/faults/collar_extra_logic.tcl"
 command = "make collar-proof"
 says = "2 cells merge the functional and collar paths"
 needs = ["build/slice/3_3_place.odb"]
+
+# Release 1.2 spends less power than release 1.1 (run R2: 51.39 mW)
+[[goal]]
+figure = "power_mw"
+max = 51.38

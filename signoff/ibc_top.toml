@@ -101,3 +101,8 @@ build = "openroad -no_init -exit tests/faults/scan_in_functional.tcl"
 command = "make scan-in-proof"
 says = "which is not a scan data pin"
 needs = ["build/slice/6_final.odb"]
+
+# Release 1.2 spends less power than release 1.1 (run R2: 219.06 mW with the slices)
+[[goal]]
+figure = "power_mw"
+max = 219.05

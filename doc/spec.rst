@@ -342,8 +342,9 @@ Clocking
 
 There is one clock, ``clk``. It enters on the west edge, runs in the channel
 to the centre of the spine, and the top's tree drives the four slices' clock
-pins and the spine's registers. Each slice has its own tree, built to the
-60 ps clock-pin slew limit at the slow corner.
+pins and the spine's registers. Each slice has its own tree, built to 40 ps
+of slew at the slow corner on placement parasitics, so that its routed clock
+pins and buffer inputs stay under the 60 ps limit.
 
 The slice's port budgets count from the mean clock arrival at its
 registers, so the spine's registers are clocked at a slice pin's arrival
@@ -394,6 +395,35 @@ gate sit beside the slices that they feed, north and south), and moves each
 leaf buffer to the middle of its registers, so that no clock pin is far from
 its driver. The top's clock pins read 33.9 ps of slew at TT on run R2.
 
+The slice's tree stage (``flow/slice/cts.tcl``) moves the two buffers that
+the ``clk`` pin drives to the pin. The tree builder left them at the tree's
+centre, 70 um away, and the top's driver reached them over that wire with
+143 to 147 ps of slew at TT in the flat analysis of R2.
+
+Both tree stages then balance the clock-gate branches
+(``flow/common/clock_balance.tcl``). The tree builder times each gate's
+branch by its own estimate, and on R2 the branch means ran from 270 to 317
+ps in the slice and from 455 to 535 ps at the top, at SS, against 310 and
+485 ps for the registers on no gate (run A1). The stage moves registers off
+nets that also drive clock buffers, cuts a net of leaf buffers that spans
+more than 60 um in two with a copy of its driver, removes the builder's delay
+buffers in front of late branches while every branch below stays on time,
+and puts a BUFx4 in front of the clock pin of each gate whose branch is more
+than 12 ps early. The free registers set the target, since the port budgets
+count from their mean. A net that a clock gate drives is not cut, because
+the gate's weak output would slow its whole branch. Nets above the leaf
+buffers are not cut either: cut near the root, the top's free registers came
+31 ps later and left the slices' mean.
+
+The scan chains are stitched in placement order before the tree exists and
+reordered after it (``flow/common/scan_order.tcl``). Each chain keeps its
+flops and its ends. Its clock-gate branches follow from the latest mean
+arrival to the earliest, each branch's leaves the same way, and each leaf is
+walked nearest neighbour first, so every shift hop between groups is
+captured no later than it is launched. In placement order, 3,122 of the
+slice's 3,581 hold endpoints and 2,861 of the top's 4,328 were scan inputs
+(run A1).
+
 The top repairs hold to a 15 ps margin at FF. Its analysis times the slices
 through their Liberty views, which read a boundary register's clock-to-output
 4 to 8 ps later than flat timing does (run T05), since the view takes the
@@ -436,3 +466,14 @@ period. The slice's budgets, at SS with 28 ps of uncertainty:
    * - every port in ``shift``
      - 3.0 ns of 10 ns
      - as the top's shift budget
+
+The budgets count from the mean register arrival, and the slices' budget
+check (``make slice-budgets``) splits every flat path there. The slice's
+sign-off counts from the register nearest the mean instead, and takes it at
+its late arrival, 22.2 ps after the mean on run R2. In the top, the late
+derate of the top's tree also lands on the slice's launch, another 11.5 ps
+on ``u_slice_se`` in R2's flat analysis. The slice's SDC therefore holds
+every output to its budget plus 35 ps, so that the slice side of the split
+is met when the slice's own timing is. R2, built without this allowance,
+read -1.5 ps on the slice side of ``row_data`` on ``u_slice_se`` while the
+flat path had 353.9 ps to spare.

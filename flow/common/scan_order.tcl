@@ -6,8 +6,8 @@
 # inputs under the hold margin before repair, the top 2,861). Each chain keeps
 # its flops and its ends. Within it, the flops are grouped by the clock net
 # that drives them, the groups run from the latest mean clock arrival to the
-# earliest, so every hop between groups is captured no later than it is
-# launched, and each group is walked nearest neighbour first.
+# earliest, so every hop between groups but one is captured no later than it
+# is launched, and each group is walked nearest neighbour first.
 #   order_scan_chains <pattern of the instance that each chain end drives>
 # Needs propagated clocks and parasitics in the session.
 
@@ -208,11 +208,25 @@ proc order_scan_chains {tail_pattern} {
     }
     set keyed [lsort -real -decreasing -index 0 $keyed]
     set groups {}
+    set chain_sum 0.0
     foreach branch $keyed {
       foreach leaf [lindex $branch 1] {
         lappend groups $leaf
+        set chain_sum [expr {$chain_sum + [lindex $leaf 0] * [llength [lindex $leaf 1]]}]
       }
     }
+
+    # The chain starts at the first group at or below its mean arrival and
+    # wraps from the earliest group to the latest, so that neither port hop
+    # meets a flop far from the mean. The ports' 0 ps hold budget does not
+    # grow with the corner as the tree does: a chain that entered at its
+    # latest flop missed hold at SS by 4.2 ps (dev run S11).
+    set chain_mean [expr {$chain_sum / [llength $chain]}]
+    set start 0
+    while {$start < [llength $groups] - 1 && [lindex $groups $start 0] > $chain_mean} {
+      incr start
+    }
+    set groups [concat [lrange $groups $start end] [lrange $groups 0 [expr {$start - 1}]]]
 
     # nearest neighbour walk through each group, from where the chain stands
     set driver [$head getFirstOutput]

@@ -426,3 +426,15 @@ setup +7.7 ps at SS, worst hold +3.7 ps at FF, +16.6 ps across the slice
 boundary at FF (``runs/R2/flat_summary.txt``; R1: +4.1, +4.5 and +22.3 ps). With the corrected
 views, the top's analysis and the flat one agree within 4.4 to 7.9 ps on the
 boundary clock-to-output (run T05), which the top's 15 ps hold margin covers.
+
+The same sessions read the slew at every pin that the clock reaches in each
+slice copy and in the spine: buffer and inverter inputs and outputs, clock
+gates and every register and SRAM clock pin. Sign-off reads the register
+clock pins only. A TT session in each mode reads nothing else, and the check
+fails if any pin is above the specification's 60 ps at TT; SS and FF print
+their worst pin. It also fails if a register clock pin lies outside the
+clock's fanout, or if a part has no clock pin. On R2's databases it fails:
+179 buffer inputs above 60 ps at TT in every mode, the slices' root buffers
+at 142.8 and 147.2 ps (``u_slice_nw``, ``u_slice_ne``, where the top's net
+reaches them over 70 um), 82.3 ps inside every slice copy and 108.3 ps on
+``u_job_ctrl``'s gated tree in the spine. No register clock pin was over.

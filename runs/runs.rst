@@ -201,6 +201,56 @@ name in this folder.
      - 0
      - 0
      - 4,212.0
+   * - A1
+     - both
+     - a42a6b1, on R2's databases after the tree
+     - hold endpoints by group; fixes judged at the tree stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - S10
+     - slice
+     - c05f305 stage without the 40 ps build, from R2's placement
+     - global route
+     - +2.3
+     - 0
+     - +8.4
+     - 0
+     - 
+     - 
+   * - S11
+     - slice
+     - 3aa871a
+     - GDS and sign-off in part: hold -4.2 at SS on a scan input, power goal missed (51.72 mW)
+     - +11.2 at sign-off
+     - 0
+     - -4.2 at sign-off
+     - 0
+     - 0
+     - 6,715.8
+   * - T10
+     - top
+     - c05f305 stage with moved gates and no splits, R2's placement and slice views
+     - global route; stopped in detailed routing
+     - +40.0
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 4,046.9
+   * - T11
+     - top
+     - c05f305, R2's placement and slice views
+     - global route; detailed routing killed for memory
+     - +19.4
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 4,046.3
 
 RTL freeze
 ----------

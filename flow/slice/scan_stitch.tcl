@@ -55,12 +55,22 @@ foreach port $ports {
   set outward [lsort -real -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set inward [lsort -real -decreasing -index 1 [lrange $band $half end]]
 
+  # The port reaches the chain through a buffer of its own. Without one, a
+  # chain whose first flop needs no hold buffer leaves the port on a flop's
+  # scan input, as scan_in[4] was in the release run R3.
   set input [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$input getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $input connect $previous
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $input connect $port_net
   }
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_net_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $previous
+  set box [[lindex [$input getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$box xMax] + 1000}] [$box yMin]
+  $buffer setPlacementStatus PLACED
   foreach flop [concat $outward $inward] {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
@@ -143,6 +153,28 @@ proc buffer_tree {block name leaf_limit} {
     }
     set sinks $next
     set limit 8
+    incr level
+  }
+
+  # The last level hangs on a strong buffer in the middle of its loads, not on
+  # the port's net: spread over the slice from the port, scan_en reached one
+  # buffer with 321 ps of slew at SS in run R3, where the limit is 320.
+  if {[llength $sinks] > 1} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "${name}_buffer_root"]
+    set net [odb::dbNet_create $block "${name}_root"]
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+      set x [expr {$x + [lindex $sink 1] / [llength $sinks]}]
+      set y [expr {$y + [lindex $sink 2] / [llength $sinks]}]
+    }
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $root
+    $buffer setLocation [expr {int($x * 1000)}] [expr {int($y * 1000)}]
+    $buffer setPlacementStatus PLACED
     incr level
   }
   puts "scan_stitch: $name tree of $level levels"

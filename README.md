@@ -18,9 +18,10 @@ the verification record `doc/verification.rst`, the test note
 
 ## Targets and results
 
-Figures come from run R2, one `make signoff` from a clean checkout (record
-`runs/R2.rst`; slice layout S09, top layout T09; its last segment ran at
-commit 334aeae), unless another run is named.
+Figures come from run R2, release 1.1, one `make signoff` from a clean
+checkout (record `runs/R2.rst`; slice layout S09, top layout T09; its last
+segment ran at commit 334aeae), unless another run is named. The release 1.2
+run R3 is below; it was not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,14 +48,73 @@ core so that the synthesized cells with their scan flops fill 53% of it
 other repair buffers 1.2% and the clock tree 0.6% (`make targets`, from the
 final database).
 
+## Release 1.2, in progress
+
+Release 1.2 is to take back hold buffers, clock insertion and power at both
+levels without giving up margin. Its release run R3 (`runs/R3.rst`; `make
+signoff` in a fresh clone, 8 threads, 02:51 to 06:05 with one cut at commit
+c40de15) was **not signed off**: the slice failed two electrical items and
+its power goal, and the top its power goal and, through the slice, `levels`.
+Release 1.1 stays the signed-off release.
+
+What changed since release 1.1:
+
+- The scan chains are reordered after the clock tree by clock arrival
+  (`flow/common/scan_order.tcl`). Before it, scan shift hops were 3,122 of
+  the slice's 3,581 and 2,861 of the top's 4,328 hold endpoints (run A1).
+- Both tree stages balance the clock-gate branches against the free
+  registers and split long nets of leaf buffers
+  (`flow/common/clock_balance.tcl`); the slice's root buffers stand at its
+  `clk` pin and its tree is built to 40 ps.
+- The slice's SDC holds every output 35 ps inside its budget, so that the
+  slice side of the budget split is met (specification, Port budgets of the
+  slice).
+- `make targets` judges the insertion budget, the register spread and the
+  hold buffers; flat timing reads the clock slew at every tree pin at TT;
+  the slices' budget check judges both sides of each split. Each failed on
+  R2's databases.
+
+| figure | R3 | R2 |
+|---|---|---|
+| hold buffers, slice / top | 1,418 / 2,108 (targets 2,000 / 1,500) | 4,018 / 4,655 |
+| placed cells, slice / top | 49,744 / 25,884 | 52,213 / 28,324 |
+| cell area, slice / top | 6,714.6 / 3,952.3 um2 | 6,957.6 / 4,212.0 um2 |
+| power, slice / top with slices | 51.69 / 220.02 mW (goal: below R2) | 51.39 / 219.06 mW |
+| setup, hold at sign-off, slice | +7.6 / +3.8 ps | +4.2 / +7.2 ps |
+| setup, hold at sign-off, top | +31.0 / +5.2 ps | +20.2 / +3.7 ps |
+| flat timing, setup at SS / hold at FF | +15.6 / +3.8 ps | +7.7 / +3.7 ps |
+| slice latest register from its pin (budget 320 ps) | 293.7 ps | 322.7 ps |
+| latest slice pin from the top's port (budget 210 ps) | 215.9 ps | 221.4 ps |
+| register spread at SS, slice / spine / both (targets 70 / 90 / 110) | 93.5 / 123.7 / 152.8 ps | 137.0 / 161.9 / 189.5 ps |
+| clock tree pins over 60 ps at TT (flat) | 94 (slices 65.7 ps, spine 98.3 ps at most) | 179 |
+
+Open in `signoff/pending`, each with its cause:
+
+- Slice electrical: `scan_in[4]` met a flop with no buffer, and one
+  `scan_en` buffer saw 321.3 ps of slew. Commit a449b87 fixes both in the
+  slice's scan stitching; no release run has built it yet.
+- Power at both levels (goals): each slice spends 0.30 mW more. The tree
+  stage's clock buffers and the longer scan hops cost more than the removed
+  hold buffers saved; run P1 tried three other variants of the stage, all
+  above R2.
+- The top's `levels` follows the slice's verdict.
+- Targets: the top's hold buffers (706 of its hold endpoints are input
+  ports, bound by the budget's reference register and the derates, run A1),
+  the latest slice pin, and the register spreads.
+- Flat timing's clock slew: 4 leaf buffer inputs in each slice copy and 78
+  in the spine above 60 ps at TT; setup and hold are met.
+
+The slices' budgets now pass on both sides (the -1.5 ps of R2 is gone), the
+slice meets its insertion budget, and CI passed 11 of 11 in a fresh clone
+of 32cd1ba (993 s, beside other runs).
+
 ## Release 1.1
 
 Release 1.1 is commit 334aeae. Its figures all come from run R2: `make
 signoff` in a fresh clone with an empty build folder, 8 threads, from 18:31
 to 21:53 (3 h 22 min of wall time with the cuts). The run was cut twice to
 take commits and resumed by content; `runs/R2.rst` lists each cut and what
-reran. The commits after 334aeae hold records, documents, pictures and the
-emptied pending list; no flow, constraint or RTL file changed.
+reran.
 
 **Both levels are signed off.** Verdicts of R2:
 
@@ -68,43 +128,13 @@ emptied pending list; no flow, constraint or RTL file changed.
   their Liberty check, the slices' budgets, and the generated test note and
   pin table. Each result is in `runs/R2.rst` and `runs/R2/`.
 
-Nothing is open in `signoff/pending`. Closed with R2:
-
-- The top's gate-level runs: the slice's checks (window, search control,
-  BIST collar) are armed at the fourth consecutive low reset edge, since a
-  random start can leave the spine's reset registers in front of the slices
-  low for two edges (RTL change 0d18af7, reason in the commit).
-- The top's clock slew (101.0 ps in R1): the tree stage splits a clock leaf
-  whose registers span more than 40 um at the widest gap between them
-  (c395bce), after three earlier attempts at other causes (runs T05, T06,
-  T07). Dev build T08 and R2 pass.
-- The slices' budgets: every `scan_out` port is held low while `scan_en` is
-  low by a gate at the pin, so no path runs from a chain end to the west
-  edge in func and mbist, and `row_valid` has 720 ps outside the slice
-  (650 before), since it selects the spine's 168-bit row mux.
-
-Known weaknesses, not open against a check:
-
-- The specification's insertion budget is exceeded in R2 by 2.7 ps at the
-  slice's latest register (322.7 of 320 ps) and by 11.4 ps at the latest
-  slice clock pin of the top (221.4 of 210 ps). No script checks it; clock
-  checks, port skew and flat timing pass.
-- The slices' budget split reads -1.5 ps on the slice's side of `row_data`
-  on `u_slice_nw` (the flat path through it has 218.6 ps); the budget script
-  judges only the top's side.
-- The top's ECO stage can put delay cells on hold endpoints that its
-  threshold swaps leave (`flow/top/eco_hold.tcl`), but its routing part has
-  not been seen to finish: on T04's one endpoint the detailed router was
-  stopped in its second pass after 42 minutes. R1 and R2 needed no delay
-  cell.
-- Flat timing reads 104 to 110 ps of slew at each slice's root clock buffer,
-  which sits 71 um from the slice's `clk` pin (run T05). No check reads that
-  slew across the levels.
-- Hold repair at the top adds about 4,500 cells, mostly between registers
-  behind clock gates and registers on the free tree inside the spine units
-  (run T05 record).
-- Sign-off's DRC ran on the windows that the command drew (189 of 945 at the
-  top, 39 of 195 in the slice); no other draw was run.
+The checks added since (targets' clock items, flat clock slew, both sides of
+the slices' budgets) fail on R2's databases: R2's insertion was 2.7 ps over
+the slice's budget and 11.4 ps over the slice pins' budget, flat timing
+reads 179 clock tree pins over 60 ps at TT, and the slice side of `row_data`
+on `u_slice_se` reads -1.5 ps. The top's ECO stage can put delay cells on
+hold endpoints (`flow/top/eco_hold.tcl`), but its routing part has not been
+seen to finish (run T04); R1, R2 and R3 needed none.
 
 Release 1.0 (commit c257f78, run R1) was not signed off: the top failed its
 clock slew and gate-level runs, and the slices' budgets failed.

@@ -134,7 +134,15 @@ Missed:
 DRC
 ---
 
-Sign-off's DRC ran on its own draw in each sign-off run, and with two more
-draws on R3's databases (``--only drc --seed 1`` and ``--seed 2``, each with
-its own ``--out``). The windows covered are counted by
-``scripts/drc_windows.py`` in the DRC section of the R3 excerpts.
+Sign-off's DRC ran on its own draw in each sign-off run and passed, and
+with two more draws on R3's databases (``--only drc --seed 1`` and
+``--seed 2``, each with its own ``--out``, after the run). Every draw passed.
+``scripts/drc_windows.py`` counts the distinct windows over the three draws
+of each level:
+
+::
+
+  slice: 39 windows in each draw, 83 distinct of the die's 195
+  top:   189 windows in each draw, 344 distinct of the die's 945
+
+The other 112 windows of the slice and 601 of the top were not checked.

@@ -251,6 +251,26 @@ name in this folder.
      - 0
      - 
      - 4,046.3
+   * - R3 (slice)
+     - slice
+     - c40de15 (cut once), make signoff from a clean checkout
+     - SIGNOFF FAIL: electrical (scan_in[4] unbuffered, scan_en 321.3 ps), power goal 51.69 mW
+     - +7.6 at sign-off
+     - 0
+     - +3.8 at sign-off
+     - 0
+     - 0
+     - 6,714.6
+   * - R3 (top)
+     - top
+     - c40de15, make signoff from a clean checkout
+     - SIGNOFF FAIL: power goal 220.02 mW, levels; flat timing met, its clock slew check failed
+     - +31.0 at sign-off; flat +15.6
+     - 0
+     - +5.2 at sign-off; flat +3.8
+     - 0
+     - 0
+     - 3,952.3
 
 RTL freeze
 ----------

@@ -104,9 +104,12 @@ Open in `signoff/pending`, each with its cause:
 - Flat timing's clock slew: 4 leaf buffer inputs in each slice copy and 78
   in the spine above 60 ps at TT; setup and hold are met.
 
-The slices' budgets now pass on both sides (the -1.5 ps of R2 is gone), the
-slice meets its insertion budget, and CI passed 11 of 11 in a fresh clone
-of 32cd1ba (993 s, beside other runs).
+The slices' budgets now pass on both sides (the -1.5 ps of R2 is gone) and
+the slice meets its insertion budget. Sign-off's DRC passed on three draws
+of each level's R3 databases, together 83 of the slice's 195 windows and 344
+of the top's 945. CI passed 11 of 11 in fresh clones with an empty HOME, of
+32cd1ba (993 s) and of de93b0b (1,564 s), both beside other runs; the
+commits after de93b0b change records and documents only.
 
 ## Release 1.1
 

@@ -33,9 +33,14 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# No dummy loads. The tree builder hung 268 unloaded buffers on leaf nets to
+# even out their loads; with the workload's activity they drew 0.24 mW of
+# the slice's 3.91 mW of clock power (run P2), while the balance stage below
+# sets the branches' arrival anyway.
 set_max_transition -clock_path $clock_build_slew [get_clocks clk]
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
+  -dont_use_dummy_load \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \

@@ -26,6 +26,13 @@ report_worst_slack -min
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# Power recovery: cells on paths with slack are sized down, and setup is
+# then repaired to the margin again, since recovery itself keeps no margin
+# (on run R3's database it left 4.6 ps where repair had left 9.1). With the
+# workload's activity this took 0.2 mW off the combinational power (run P2).
+repair_timing -recover_power 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
 set_dont_use [get_lib_cells $hold_cells]

@@ -30,9 +30,11 @@ estimate_parasitics -placement
 
 # The tree builder reads each slice's insertion delay from the max_clock_tree_path arc of its
 # clock-tree view, and clocks the slice pins that much earlier than the spine registers.
+# No dummy loads: unloaded buffers on leaf nets only draw clock power (run P2).
 set_max_transition -clock_path $clock_max_slew [get_clocks clk]
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
+  -dont_use_dummy_load \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \

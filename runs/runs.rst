@@ -271,6 +271,36 @@ name in this folder.
      - 0
      - 0
      - 3,952.3
+   * - R4
+     - slice
+     - b7aa17d, make signoff from a clean checkout
+     - stopped during the slice's detailed route: it carried no power change and could not meet the power goals (run P2)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - P2
+     - slice
+     - R3's global-route database, then ebb5c58
+     - power proxy on R3's workload activity; variants at global route
+     - +20.7 after recovery and repair (placement parasitics)
+     - 0
+     - +1.9 before hold repair
+     - 
+     - 
+     - 
+   * - S12
+     - slice
+     - ebb5c58 on R4's placement (b7aa17d)
+     - global route; proxy 35.67 mW against R4's 36.11 at the same stage
+     - +20.4
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 
 
 RTL freeze
 ----------

@@ -27,11 +27,15 @@ set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 
-# Power recovery: cells on paths with slack are sized down, and setup is
-# then repaired to the margin again, since recovery itself keeps no margin
-# (on run R3's database it left 4.6 ps where repair had left 9.1). With the
-# workload's activity this took 0.2 mW off the combinational power (run P2).
+# Power recovery: cells on paths with slack are sized down. Recovery keeps
+# neither the slew limit nor the setup margin: release run R5 signed off 10
+# data pins in u_template over 320 ps at SS (348.5 ps at most) behind
+# drivers that it had sized down, and on run R3's database it left 4.6 ps of
+# setup where repair had left 9.1. So slew and setup are repaired again after
+# it. With the workload's activity it took 0.2 mW off the combinational
+# power (run P2).
 repair_timing -recover_power 100 -verbose
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose

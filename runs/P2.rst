@@ -98,3 +98,15 @@ ended at +20.4 ps at SS, and hold repair added 77 buffers. The proxy read R4's
 Release run R4, at b7aa17d, was stopped during the slice's detailed route: it
 could not meet the power goals, and the next release run carries its change
 (a449b87) too.
+
+At sign-off
+-----------
+
+S12 went on through detailed routing (7 threads) and the final stages, and
+sign-off's power check alone (``signoff run --only power`` on a copy of the
+slice's configuration pointing at S12's files) read 51.32 mW: clock 3.618,
+sequential 6.632 and combinational 13.083 mW, against R3's 3.866, 6.620 and
+13.210. That is 0.36 mW below R3, where the proxy had read 0.44 mW. Release
+run R5 read the same 51.32 mW (``runs/R5.rst``), under the goal of 51.38 mW,
+and showed that recovery had broken the slew limit on two nets: the stage
+now repairs slew again after it (c662cf9, run S14).

@@ -301,6 +301,26 @@ name in this folder.
      - 0
      - 
      - 
+   * - R5 (slice)
+     - slice
+     - ebb5c58, make signoff from a clean checkout; stopped after the slice
+     - SIGNOFF FAIL: electrical (10 data pins over 320 ps at SS after power recovery; two stale pending rows), goals (stale pending row); power 51.32 mW met
+     - +12.2 at sign-off
+     - 0
+     - +5.6 at sign-off
+     - 0
+     - 0
+     - 6,665.2
+   * - S14
+     - slice
+     - c662cf9 on R5's 4_3_shift.odb
+     - global route: repair_design after recovery, 32 buffers on 22 nets; 44 pins over 256 ps on placement parasitics (R5 163)
+     - +4.2
+     - 0
+     - +9.2
+     - 0
+     - 
+     - 
 
 RTL freeze
 ----------

@@ -321,6 +321,16 @@ name in this folder.
      - 0
      - 
      - 
+   * - T12
+     - top
+     - c662cf9 with runs/T12.patch, on R3's placement and slice views
+     - global route; detailed route stopped for the release runs. Tree stage: 4 clock pins over 60 ps at TT on placement parasitics (R3: 22)
+     - +23.2
+     - 0
+     - +15.0
+     - 0
+     - 
+     - 3,999.5
 
 RTL freeze
 ----------

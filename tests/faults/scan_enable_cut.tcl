@@ -5,11 +5,23 @@ set database [expr {[info exists ::env(FAULT_DB)] ? $::env(FAULT_DB) : "build/sl
 read_db $database
 set block [ord::get_db_block]
 
+# The port may reach the flop through the stitching's scan_in buffer and
+# through hold buffers, so the search follows buffers from the port's net.
 set first ""
-foreach iterm [[[$block findBTerm "scan_in\[7\]"] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set first [$iterm getInst]
+set nets [list [[$block findBTerm "scan_in\[7\]"] getNet]]
+for {set depth 0} {$depth < 8 && $first eq "" && [llength $nets]} {incr depth} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {$name eq "SI"} {
+        set first [$iterm getInst]
+      } elseif {$name eq "A" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
   }
+  set nets $next
 }
 if {$first eq ""} {
   error "no flop on scan_in\[7\]"

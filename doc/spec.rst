@@ -379,10 +379,12 @@ sign-off's clock arrival figure):
 Run R2 exceeds two of these budgets, the latest slice register by 2.7 ps and
 the latest slice pin by 11.4 ps. ``make targets`` checks them since, and
 fails on R2. Run R3, with the slice's root buffers at its pin and the
-branches balanced, reads 200.2 to 293.7 ps in the slice (met), 166.6 to
+branches balanced, read 200.2 to 293.7 ps in the slice (met), 166.6 to
 215.9 ps at the slice pins (5.9 ps over) and 356.8 to 480.5 ps at the spine's
+registers. Release run R6 meets both: 195.9 to 297.1 ps in the slice, 164.0
+to 204.6 ps at the slice pins, and 353.2 to 473.5 ps at the spine's
 registers. The pins' budget is kept: the chip's tree balances against the
-top's port, and the top's tree to the slices is what is left to shorten.
+top's port.
 
 Every picosecond outside the common path is derated by 5% in opposite
 directions for launch and capture, so the tree is kept as short as this

@@ -438,3 +438,8 @@ clock's fanout, or if a part has no clock pin. On R2's databases it fails:
 at 142.8 and 147.2 ps (``u_slice_nw``, ``u_slice_ne``, where the top's net
 reaches them over 70 um), 82.3 ps inside every slice copy and 108.3 ps on
 ``u_job_ctrl``'s gated tree in the spine. No register clock pin was over.
+On release run R6 it still fails, with 67 pins above 60 ps at TT, all in the
+spine (81.4 ps at most, on ``u_pred_return``'s entry clocks); the slice
+copies read 56.1 ps at most (``runs/R6/flat_clock_slew.txt``). Setup and
+hold are met there in every mode: +6.9 ps at SS and +6.1 ps at FF
+(``runs/R6/flat_summary.txt``).

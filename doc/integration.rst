@@ -261,8 +261,12 @@ One group fails, on the top's side: ``job_data`` into ``u_slice_nw`` takes
 518.2 ps of its 500 ps (-18.2 ps); on the other three copies it takes 464.1
 ps at most, and R3's worst was 460.7 ps. The slice's side of that group
 meets, and flat timing meets it with 190.9 ps, so the chip's timing holds;
-the top's share of the budget does not, and the path has not been read. It
-is listed in ``signoff/pending``. Release 1.1 (run R2) was built without the
+the top's share of the budget does not. Read on R6's top at SS: the tree
+stage's balance put a padding buffer (34.9 ps) in front of ``u_job_ctrl``'s
+clock gate, so ``job_data[0]`` launches at 466.9 ps, and its data reaches
+``u_slice_nw`` through four placement buffers (BUFx2 and BUFx3, slews up to
+112 ps), 371 ps from the register's output to the pin. It is listed in
+``signoff/pending``. Release 1.1 (run R2) was built without the
 35 ps output allowance, and its slice side of ``row_data`` reads -1.5 ps on
 ``u_slice_se`` under this check.
 

@@ -21,7 +21,8 @@ Steps of ``make signoff`` (``steps.txt``)
 - slice build 3,711 s, top build 3,864 s.
 - ``ibc_slice``: SIGNOFF PASS, 29 checks passed (``slice_signoff.txt``).
 - ``ibc_top`` at c662cf9: SIGNOFF FAIL on ``faults`` alone, 29 checks passed,
-  ``levels`` and ``goals`` among them. At 1c8b00f: see ``top_signoff.txt``.
+  ``levels`` and ``goals`` among them. At 1c8b00f, on the same databases,
+  12:10 to 12:29: SIGNOFF PASS, 30 checks passed (``top_signoff.txt``).
 - Flat timing: setup and hold met in func, mbist and shift at SS and FF
   (``flat_summary.txt``); its clock-slew check failed, with 67 spine pins
   over 60 ps at TT (``flat_clock_slew.txt``).
@@ -105,10 +106,14 @@ Figures
      - 15.3% / 13.9% / 15.1%
      - 18.3% / 14.2% / 17.8%
      - 17.3% / 12.9% / 16.8%
-   * - slice clock slew at TT (sign-off), IR drop
-     - 51.0 ps, 0.21%
-     - 44.4 ps, 0.22%
-     - 53.1 ps, 0.16%
+   * - clock slew at TT (sign-off, register pins), slice / top
+     - 51.0 / 32.5 ps
+     - 44.4 / 48.8 ps
+     - 53.1 / 33.9 ps
+   * - IR drop, slice / top
+     - 0.21% / 1.09%
+     - 0.22% / 1.08%
+     - 0.16% / 1.09%
 
 Targets of release 1.2
 ----------------------
@@ -128,7 +133,10 @@ Missed, in ``signoff/pending``:
   the slice's driver sizing at the top; it was not routed.
 - The slices' budget check: the top's side of ``job_data`` into
   ``u_slice_nw`` is 18.2 ps over its share; flat timing meets that group
-  with 190.9 ps. The path was not read.
+  with 190.9 ps. On R6's top at SS, the balance stage's padding buffer in
+  front of ``u_job_ctrl``'s gate (34.9 ps) launches ``job_data[0]`` at
+  466.9 ps, and four placement buffers (BUFx2, BUFx3) carry it 371 ps to
+  the pin.
 
 DRC
 ---
@@ -136,4 +144,14 @@ DRC
 Sign-off's DRC passed on its own draw at each level, and on two more draws
 each on R6's databases (``--only drc --seed 1`` and ``--seed 2``, each with
 its own ``--out``). Windows covered (``scripts/drc_windows.py``): the
-slice's three draws 83 distinct windows of 195.
+slice's three draws 83 distinct windows of 195, the top's 349 of 945.
+The top's own draw is that of its second sign-off, at 1c8b00f.
+
+Release 1.2
+-----------
+
+Release 1.2 is signed off at both levels: the slice by R6 at c662cf9, the
+top by R6's databases signed off again at 1c8b00f, whose only change that
+any check reads is the fault script. Top sign-off figures: clock slew at TT
+32.5 ps on register pins, IR drop 1.09%. ``runs/signoff.csv`` holds the
+figures that the command recorded (slice at c662cf9, top at 1c8b00f).

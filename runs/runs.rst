@@ -331,6 +331,26 @@ name in this folder.
      - 0
      - 
      - 3,999.5
+   * - R6 (slice)
+     - slice
+     - c662cf9, make signoff from a clean checkout (release 1.2)
+     - SIGNOFF PASS; power 51.32 mW
+     - +11.8 at sign-off
+     - 0
+     - +7.5 at sign-off
+     - 0
+     - 0
+     - 6,671.1
+   * - R6 (top)
+     - top
+     - c662cf9, then its sign-off again at 1c8b00f
+     - c662cf9: SIGNOFF FAIL on faults alone (our fault script); 1c8b00f: SIGNOFF PASS (30 checks); power 218.37 mW; flat timing met, its clock slew check failed (67 spine pins)
+     - +7.8 at sign-off; flat +6.9
+     - 0
+     - +8.5 at sign-off; flat +6.1
+     - 0
+     - 0
+     - 3,912.2
 
 RTL freeze
 ----------

@@ -1,29 +1,29 @@
 name,figure,value
 ibc_slice,bench_bist_cycles,2583
 ibc_slice,bench_block16_cycles,479
-ibc_slice,cell_area_um2,6957.58
+ibc_slice,cell_area_um2,6671.09
 ibc_slice,core_area_um2,17531.6
 ibc_slice,die_area_um2,17819.3
 ibc_slice,excepted_endpoints,0
 ibc_slice,exceptions,5
-ibc_slice,hold_slack_ns,0.007187
+ibc_slice,hold_slack_ns,0.00748
 ibc_slice,period_ns,0.943
-ibc_slice,power_mw,51.3886
-ibc_slice,setup_slack_ns,0.004219
+ibc_slice,power_mw,51.3176
+ibc_slice,setup_slack_ns,0.011774
 ibc_slice,synth_cells,47017
 ibc_slice,timed_endpoints,38966
-ibc_slice,wire_length_um,276920
+ibc_slice,wire_length_um,296892
 ibc_top,bench_bist_cycles,2583
 ibc_top,bench_block16_cycles,479
-ibc_top,cell_area_um2,4212.05
+ibc_top,cell_area_um2,3912.19
 ibc_top,core_area_um2,90043.7
 ibc_top,die_area_um2,91357.1
 ibc_top,excepted_endpoints,160
 ibc_top,exceptions,7
-ibc_top,hold_slack_ns,0.003713
+ibc_top,hold_slack_ns,0.008501
 ibc_top,period_ns,0.943
-ibc_top,power_mw,219.064
-ibc_top,setup_slack_ns,0.020181
+ibc_top,power_mw,218.374
+ibc_top,setup_slack_ns,0.007766
 ibc_top,synth_cells,16851
 ibc_top,timed_endpoints,34214
-ibc_top,wire_length_um,461952
+ibc_top,wire_length_um,468033

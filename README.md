@@ -9,7 +9,7 @@ the prediction one 16-sample row a cycle. It is four hardened slices
 (`ibc_slice`, each with four 256x128 SRAMs and six SAD columns) around a
 spine (`ibc_top`), in ASAP7 at 1.06 GHz, with memory BIST and scan.
 
-![Top level after routing, run R2 (T09)](runs/pictures/ibc_top_routed.png)
+![Top level after routing, release run R6](runs/pictures/R6_ibc_top_routed.png)
 
 The specification is in `doc/spec.rst` and the ports, packets and registers
 in `doc/interface.rst`. The review of the plan is `doc/design_review.rst`,
@@ -18,102 +18,115 @@ the verification record `doc/verification.rst`, the test note
 
 ## Targets and results
 
-Figures come from run R2, release 1.1, one `make signoff` from a clean
-checkout (record `runs/R2.rst`; slice layout S09, top layout T09; its last
-segment ran at commit 334aeae), unless another run is named. The release 1.2
-run R3 is below; it was not signed off.
+Figures come from run R6, the release 1.2 run: one `make signoff` from a
+clean checkout of commit c662cf9, 8 threads (record `runs/R6.rst`, excerpts
+in `runs/R6/`). Where a figure changed since release 1.1, R2's is beside it.
+Commits after c662cf9 change the fault script of our own check
+(1c8b00f, under which the top's sign-off ran again), records and documents
+only.
 
-| target | specification | measured | run |
+| target | specification | measured (R6) | R2, release 1.1 |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 943 ps | setup met | slice +4.2 ps, top +20.2 ps (sign-off); flat across both levels +7.7 ps | R2 |
-| hold at FF (and SS) | met in every mode | slice +7.2 ps, top +3.7 ps (sign-off); flat +3.7 ps at FF, +15.3 ps at SS | R2 |
-| scan shift hold across slice boundaries at FF | met | flat, shift: +3.7 ps (register to register), +16.6 ps across slices | R2 |
-| 16x16 template block | at most 480 cycles | 479 | R2, bench `test=workload` |
-| BIST result | within 3,000 cycles | 2,583, on RTL and on the final netlists of both levels | R2, bench and `make bist-netlist` |
-| cells | about 26,000 a slice, 14,000 top | 47,017 a slice synthesized, 52,213 placed; top 16,851 synthesized, 28,324 placed | R2 |
-| slice utilization | 53% | floorplan sized at 53%; routed 58.4% (see below) | R2 |
-| outline | about 1.3 : 1 | 346.7 x 263.5 um, 1.316; 91,357 um2 (goal at most 92,500); slice 17,819 um2 (goal at most 18,000) | R2 |
-| channels between slices | at most 12 um | 10.78 um | R2 |
-| SLVT share | at most 28% of cells | slice 17.3%, top 12.9%, all levels 16.8% | R2 |
-| scan chains | at most 500 flops | slice 20 chains of 296 to 305; spine 16 chains of 293 to 352, three of them the pass-through's own | R2 |
-| clock slew at TT | at most 60 ps | slice 53.1 ps, top 33.9 ps | R2 |
-| static IR drop | 1.0% slice, 1.5% top, of 2.5% | slice 0.16%, top 1.09% (7.7 mV) | R2 |
-| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: 39 of 195 in the slice, 189 of 945 at the top) | R2 |
-| power (workload) | | slice 51.4 mW, top 219.1 mW with the slices | R2 |
+| clock, SS 0.63 V 100 C, 943 ps | setup met | slice +11.8 ps, top +7.8 ps (sign-off); flat across both levels +6.9 ps | slice +4.2, top +20.2, flat +7.7 ps |
+| hold at FF (and SS) | met in every mode | slice +7.5 ps, top +8.5 ps (sign-off); flat +6.1 ps at FF, +26.4 ps at SS | slice +7.2, top +3.7, flat +3.7 and +15.3 ps |
+| scan shift hold across slice boundaries at FF | met | flat, shift: +6.1 ps (register to register), +35.8 ps across slices | +3.7, +16.6 ps |
+| 16x16 template block | at most 480 cycles | 479 (bench `test=workload`) | same |
+| BIST result | within 3,000 cycles | 2,583, on RTL and on the final netlists of both levels | same |
+| cells | about 26,000 a slice, 14,000 top | 47,017 a slice synthesized, 49,509 placed; top 16,851 synthesized, 25,551 placed | 52,213 and 28,324 placed |
+| cell area | | slice 6,671.1 um2, top 3,912.2 um2 | 6,957.6 and 4,212.0 um2 |
+| slice utilization | 53% | floorplan sized at 53%; routed 56.0% (`make targets`) | 58.4% |
+| outline | about 1.3 : 1 | 346.7 x 263.5 um, 1.316; 91,357 um2 (goal at most 92,500); slice 17,819 um2 (goal at most 18,000) | same |
+| channels between slices | at most 12 um | 10.78 um | same |
+| SLVT share | at most 28% of cells | slice 15.3%, top 13.9%, all levels 15.1% | 17.3%, 12.9%, 16.8% |
+| scan chains | at most 500 flops | slice 20 chains of 296 to 305; spine 16 chains of 293 to 352, three of them the pass-through's own | same |
+| clock slew at TT | at most 60 ps | sign-off, register clock pins: slice 51.0 ps, top 32.5 ps; flat, every tree pin: slices at most 56.1 ps, spine 67 pins over 60 ps (at most 81.4 ps) | slice 53.1 ps, top 33.9 ps; flat 179 pins over |
+| static IR drop | 1.0% slice, 1.5% top, of 2.5% | slice 0.21%, top 1.09% | slice 0.16% |
+| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: 83 of the slice's 195 and 349 of the top's 945 over three draws each) | clean |
+| power (workload) | below release 1.1 (goal) | slice 51.32 mW, top 218.37 mW with the slices | 51.39 and 219.06 mW |
+| hold buffers | slice at most 2,000, top at most 1,500 | slice 1,408, top 2,005 | 4,018 and 4,655 |
+| clock insertion at SS | slice registers at most 320 ps from its pin; slice pins at most 210 ps from the top's port | 297.1 ps; 204.6 ps | 322.7 and 221.4 ps |
+| register clock spread at SS | slice 70, spine 90, both levels 110 ps | 101.2, 120.3, 148.5 ps | 137.0, 161.9, 189.5 ps |
 
-Slice utilization: the specification sets 53%, and the floorplan sizes the
-core so that the synthesized cells with their scan flops fill 53% of it
-(less the SRAMs and their halos). On the routed slice of R2 the cells fill
-58.4%: the netlist's own cells 53.2% (resized by repair), hold cells 3.4%,
-other repair buffers 1.2% and the clock tree 0.6% (`make targets`, from the
-final database).
+## Release 1.2
 
-## Release 1.2, in progress
+Release 1.2 takes back hold buffers, clock insertion and power at both
+levels without giving up margin. Its release run is R6 (`runs/R6.rst`): `make
+signoff` in a fresh clone of c662cf9 with an empty build folder, 8 threads,
+09:19 to 12:09 (2 h 50 min). The top's sign-off in that run failed only
+`faults`, on our own fault script, which had not followed the BUFx4 that
+a449b87 put behind every slice `scan_in` port; 1c8b00f fixes the script, and
+the top's sign-off ran again on the same databases at 1c8b00f.
 
-Release 1.2 is to take back hold buffers, clock insertion and power at both
-levels without giving up margin. Its release run R3 (`runs/R3.rst`; `make
-signoff` in a fresh clone, 8 threads, 02:51 to 06:05 with one cut at commit
-c40de15) was **not signed off**: the slice failed two electrical items and
-its power goal, and the top its power goal and, through the slice, `levels`.
-Release 1.1 stays the signed-off release.
+**Release 1.2 is signed off at both levels.** Verdicts of R6:
+
+- `ibc_slice`: SIGNOFF PASS (29 checks passed), at c662cf9.
+- `ibc_top`: SIGNOFF PASS (30 checks passed, `levels` and the power goal
+  among them), at 1c8b00f on R6's databases.
+- Flat timing across both levels: setup and hold met in func, mbist and
+  shift at SS and FF (+6.9 ps setup at SS, +6.1 ps hold at FF).
+- Power: slice 51.32 mW, top 218.37 mW with the slices, both below release
+  1.1 (51.39 and 219.06 mW).
+
+Three of the project's own checks fail in R6, and are listed below and in
+`signoff/pending`: `make targets` (the top's hold buffers and the register
+spreads), the clock-slew part of `make flat-timing` (spine pins) and `make
+slice-budgets` (one group on the top's side).
 
 What changed since release 1.1:
 
 - The scan chains are reordered after the clock tree by clock arrival
-  (`flow/common/scan_order.tcl`). Before it, scan shift hops were 3,122 of
-  the slice's 3,581 and 2,861 of the top's 4,328 hold endpoints (run A1).
+  (`flow/common/scan_order.tcl`); scan shift hops were 3,122 of the
+  slice's 3,581 and 2,861 of the top's 4,328 hold endpoints (run A1).
 - Both tree stages balance the clock-gate branches against the free
   registers and split long nets of leaf buffers
   (`flow/common/clock_balance.tcl`); the slice's root buffers stand at its
   `clk` pin and its tree is built to 40 ps.
-- The slice's SDC holds every output 35 ps inside its budget, so that the
-  slice side of the budget split is met (specification, Port budgets of the
-  slice).
+- The tree builder adds no dummy loads at either level; they drew 0.24 mW
+  of the slice's clock power (run P2). The slice's global-route stage
+  recovers power by sizing down cells with slack, then repairs slew and
+  setup again (runs P2, R5, S14).
+- The slice's stitching buffers every `scan_in` port and drives the
+  `scan_en` and `test_mode` trees from a BUFx12f at their root (a449b87,
+  after R3's electrical failures).
+- The slice's SDC holds every output 35 ps inside its budget (specification,
+  Port budgets of the slice).
 - `make targets` judges the insertion budget, the register spread and the
   hold buffers; flat timing reads the clock slew at every tree pin at TT;
   the slices' budget check judges both sides of each split. Each failed on
   R2's databases.
 
-| figure | R3 | R2 |
-|---|---|---|
-| hold buffers, slice / top | 1,418 / 2,108 (targets 2,000 / 1,500) | 4,018 / 4,655 |
-| placed cells, slice / top | 49,744 / 25,884 | 52,213 / 28,324 |
-| cell area, slice / top | 6,714.6 / 3,952.3 um2 | 6,957.6 / 4,212.0 um2 |
-| power, slice / top with slices | 51.69 / 220.02 mW (goal: below R2) | 51.39 / 219.06 mW |
-| setup, hold at sign-off, slice | +7.6 / +3.8 ps | +4.2 / +7.2 ps |
-| setup, hold at sign-off, top | +31.0 / +5.2 ps | +20.2 / +3.7 ps |
-| flat timing, setup at SS / hold at FF | +15.6 / +3.8 ps | +7.7 / +3.7 ps |
-| slice latest register from its pin (budget 320 ps) | 293.7 ps | 322.7 ps |
-| latest slice pin from the top's port (budget 210 ps) | 215.9 ps | 221.4 ps |
-| register spread at SS, slice / spine / both (targets 70 / 90 / 110) | 93.5 / 123.7 / 152.8 ps | 137.0 / 161.9 / 189.5 ps |
-| clock tree pins over 60 ps at TT (flat) | 94 (slices 65.7 ps, spine 98.3 ps at most) | 179 |
+Open, in `signoff/pending`, each with its cause and attempts:
 
-Open in `signoff/pending`, each with its cause:
+- The top's hold buffers: 2,005 against a target of 1,500 (R2: 4,655).
+- Register spread at SS: 101.2, 120.3 and 148.5 ps against 70, 90 and 110
+  ps (R2: 137.0, 161.9, 189.5).
+- Flat clock slew: 67 spine tree pins over 60 ps at TT, at most 81.4 ps
+  (R3: 94, R2: 179); none in the slices. Run T12 sized the top's tree
+  drivers to the build slew and took the tree stage's estimate from 22 pins
+  over 60 ps to 4, but was not routed, so it is a patch beside its record.
+- The slices' budget check fails on the top's side of `job_data` into
+  `u_slice_nw`: 518.2 ps of its 500 ps. Flat timing meets that group with
+  190.9 ps of slack. On R6's top at SS, the balance stage's padding buffer in
+  front of `u_job_ctrl`'s clock gate (34.9 ps) launches `job_data[0]` at
+  466.9 ps, and four placement buffers (BUFx2, BUFx3) carry it 371 ps to the
+  pin.
 
-- Slice electrical: `scan_in[4]` met a flop with no buffer, and one
-  `scan_en` buffer saw 321.3 ps of slew. Commit a449b87 fixes both in the
-  slice's scan stitching; no release run has built it yet.
-- Power at both levels (goals): each slice spends 0.30 mW more. The tree
-  stage's clock buffers and the longer scan hops cost more than the removed
-  hold buffers saved; run P1 tried three other variants of the stage, all
-  above R2.
-- The top's `levels` follows the slice's verdict.
-- Targets: the top's hold buffers (706 of its hold endpoints are input
-  ports, bound by the budget's reference register and the derates, run A1),
-  the latest slice pin, and the register spreads.
-- Flat timing's clock slew: 4 leaf buffer inputs in each slice copy and 78
-  in the spine above 60 ps at TT; setup and hold are met.
+The own checks that pass in R6: four-state simulation, scan shift through
+every chain of both levels, collar proof, scan-input proof, BIST on both
+final netlists, hand-off views, test note and pin table. Sign-off's DRC
+passed on its own draw and on two more draws of each level's R6 databases
+(`--only drc --seed 1` and `--seed 2`): the slice's three draws covered 83
+of its 195 windows, the top's 349 of its 945. CI passed 11 of 11
+in a fresh clone with an empty HOME on 4896d60 (1,068 s, beside release run
+R6); the commits after it change the fault script, records and documents.
 
-The slices' budgets now pass on both sides (the -1.5 ps of R2 is gone) and
-the slice meets its insertion budget. Sign-off's DRC passed on three draws
-of each level's R3 databases, together 83 of the slice's 195 windows and 344
-of the top's 945. CI passed 11 of 11 in fresh clones with an empty HOME, of
-32cd1ba (993 s) and of de93b0b (1,564 s), both beside other runs; the
-commits after de93b0b change records and documents only.
+Release runs R4 (b7aa17d) and R5 (ebb5c58) were stopped: R4 carried no power
+change, and R5's slice failed electrical on slews that power recovery had
+left (`runs/R5.rst`). R3 (c40de15) was not signed off (`runs/R3.rst`).
 
 ## Release 1.1
 
-Release 1.1 is commit 334aeae. Its figures all come from run R2: `make
+Release 1.1, the release before 1.2, is commit 334aeae. Its figures all come from run R2: `make
 signoff` in a fresh clone with an empty build folder, 8 threads, from 18:31
 to 21:53 (3 h 22 min of wall time with the cuts). The run was cut twice to
 take commits and resumed by content; `runs/R2.rst` lists each cut and what

@@ -351,6 +351,26 @@ name in this folder.
      - 0
      - 0
      - 3,912.2
+   * - B1
+     - top
+     - a7d1898 with the slices' input budgets in the flow (committed after)
+     - global route, on R6's synthesized top and slice views
+     - +54.5
+     - 0
+     - +15.0 at FF
+     - 0
+     - not run
+     - 3,994.1
+   * - T13
+     - top
+     - B1 with the tree drivers sized and the leaf parents moved (committed after)
+     - global route; detailed route stopped
+     - +23.4
+     - 0
+     - +15.0 at FF
+     - 0
+     - not run
+     - 3,998.8
 
 RTL freeze
 ----------

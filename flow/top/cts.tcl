@@ -215,6 +215,95 @@ puts "cts: $moved leaf buffers moved to their registers"
 set_propagated_clock [all_clocks]
 source $flow_dir/../common/clock_balance.tcl
 split_long_branches $clock_branch_span
+
+# Leaf parents between their driver and their leaf buffers: a buffer that drives only leaf
+# buffers moves halfway from its input's driver to their centroid when it stands further than the
+# leaf reach from that point, so that its input wire and its output branches share the distance.
+# The split above leaves a split net's first driver where the whole net had its centroid, and the
+# tree builder leaves some leaf parents at its tap points: on R6's routed top the 22 leaf buffers
+# of clknet_3_0__leaf_clk_regs read up to 68.4 ps at TT, 30 um from their driver. Moved all the
+# way to the centroid, the long wire went to the input net instead (run T13: 83.6 ps at a level-3
+# input on the tree stage's estimate); moved halfway, one pin stayed over 60 ps there, the clock
+# port's own net.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![balance_is_buffer $inst] || [balance_drives_registers $inst]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set xs {}
+  set ys {}
+  set parent 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} continue
+    if {![balance_is_buffer $load] || ![balance_drives_registers $load]} {
+      set parent 0
+      break
+    }
+    lassign [center $load] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$parent || ![llength $xs]} continue
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  # Halfway between the input's driver and the leaf buffers' centroid
+  set feed [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$feed eq "NULL"} continue
+  lassign [center [$feed getInst]] fx fy
+  set x [expr {($x + $fx) / 2}]
+  set y [expr {($y + $fy) / 2}]
+  lassign [center $inst] cx cy
+  set dx [expr {$x - $cx}]
+  set dy [expr {$y - $cy}]
+  if {hypot($dx, $dy) > $clock_leaf_reach * 1000} {
+    lassign [$inst getLocation] left bottom
+    $inst setLocation [expr {$left + $dx}] [expr {$bottom + $dy}]
+    incr moved
+  }
+}
+puts "cts: $moved leaf parents moved to their leaf buffers"
+
+# Tree drivers one size up wherever a pin that they drive is over the build
+# slew at SS on placement parasitics, as in the slice's tree stage, after the
+# split copies have lengthened their parents' nets. The tree
+# builder leaves gated subtrees over its own target: R3's tree stage read
+# 22 clock pins over 60 ps at TT on placement parasitics (90.1 ps at most, on
+# u_job_ctrl's gated clock), and flat timing 78 after routing (runs T12, T13).
+set clock_build_slew 40
+estimate_parasitics -placement
+set sizes [lmap size {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24} {string cat $size _ASAP7_75t_L}]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set size [lsearch $sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $sizes] - 1} {
+      continue
+    }
+    set slew 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+    if {$slew > $clock_build_slew} {
+      replace_cell [$inst getName] [lindex $sizes [expr {$size + 1}]]
+      incr resized
+    }
+  }
+  puts "cts: pass $pass resized $resized tree drivers"
+  if {!$resized} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 balance_clock_gates $clock_balance_tolerance $clock_pad_buffer 8
 
 # Clock buffers to legal sites

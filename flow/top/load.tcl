@@ -48,6 +48,46 @@ if {[info exists clock_tree_built]} {
 }
 read_sdc $project_root/constraints/ibc_top.sdc
 
+# Flow only: the slices' input budgets. The slice's constraints let data reach an input up to
+# its budget after the slice's mean register arrival (pick_* 650 ps, every other input 500 ps;
+# constraints/ibc_slice.sdc), but the slice's view times each pin only against the slice's own
+# paths, which mostly have room to spare. The top's placement and repair therefore never saw the
+# top's share: on release run R6, job_data into u_slice_nw arrived 18.2 ps after it (make
+# slice-budgets), on a 200 um route of BUFx2 and BUFx3 from a register at the south edge. Here
+# every slice input except clk and scan_in must arrive by its budget after the slice's clock pin
+# plus the mean register arrival of the slice's own analysis, which the tree builder's view
+# carries (ibc_slice_cts_ss.lib). Before the tree, the clocks are ideal and every register counts
+# from the edge, so the budget counts from the edge. The output delay gives back the setup
+# uncertainty, which the slice's budget already leaves to the slice, less a 10 ps margin: on R6's
+# routed top this frame required job_data into u_slice_nw 1.9 ps later than the budget check does,
+# which takes the clock pin's mean arrival where this takes its late one.
+set budget_mode [expr {[info exists ::MODE] ? $::MODE : ([info exists ::env(MODE)] ? $::env(MODE) : "func")}]
+if {$budget_mode in {func mbist}} {
+  set slice_mean 0.0
+  if {[info exists clock_tree_built]} {
+    set in [open $slice_views/ibc_slice_cts_ss.lib]
+    set text [read $in]
+    close $in
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $text -> slice_mean]} {
+      error "load: no max_clock_tree_path arc in $slice_views/ibc_slice_cts_ss.lib"
+    }
+  }
+  set period [get_property [get_clocks clk] period]
+  set budgeted 0
+  foreach slice [get_cells u_slice_*] {
+    set slice_name [get_name $slice]
+    set clock_pin [get_pins $slice_name/clk]
+    foreach pin [get_pins -of_objects $slice -filter "direction == input"] {
+      set port [get_property $pin lib_pin_name]
+      if {$port eq "clk" || [string match scan_in* $port]} continue
+      set budget [expr {[string match pick_* $port] ? 650 : 500}]
+      set_output_delay -clock clk -reference_pin $clock_pin -max [expr {$period - $slice_mean - $budget - 18}] $pin
+      incr budgeted
+    }
+  }
+  puts [format "load: %d slice inputs held to their budgets, slice mean arrival %.1f ps" $budgeted $slice_mean]
+}
+
 # Flow only: a slew limit on every pin, ports and slice pins included, and a fanout limit
 set_max_transition $design_max_slew [current_design]
 set_max_fanout $max_fanout [current_design]

@@ -9,7 +9,7 @@ TOP_FLOW := flow/top
 TOP_RTL := $(shell python3 $(TOP_FLOW)/sources.py .)
 TOP_SLICE_VIEWS := $(TOP_VIEWS)/ibc_slice.lef $(TOP_VIEWS)/ibc_slice_ss.lib
 TOP_SETUP := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl flow/common/libs.tcl constraints/ibc_top.sdc \
-  $(TOP_SLICE_VIEWS) $(TOP_VIEWS)/ibc_slice_ff.lib
+  $(TOP_SLICE_VIEWS) $(TOP_VIEWS)/ibc_slice_ff.lib $(TOP_VIEWS)/ibc_slice_cts_ss.lib
 TOP_ORFS := $(TOP_DIR)/orfs/results/asap7/ibc_top/base
 TOP_ENV := TOP_BUILD=$(TOP_DIR) SLICE_VIEWS=$(TOP_VIEWS) QT_QPA_PLATFORM=offscreen
 

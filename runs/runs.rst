@@ -351,6 +351,16 @@ name in this folder.
      - 0
      - 0
      - 3,912.2
+   * - R7
+     - slice and top
+     - a7d1898
+     - one make signoff: SIGNOFF PASS at both levels (29 and 30 checks); final DEFs byte for byte R6's; flat timing met, its clock slew check failed (67 spine pins); targets and slice budgets failed as in R6
+     - as R6
+     - 0
+     - as R6
+     - 0
+     - 0
+     - as R6
    * - B1
      - top
      - a7d1898 with the slices' input budgets in the flow (committed after)

@@ -442,4 +442,11 @@ On release run R6 it still fails, with 67 pins above 60 ps at TT, all in the
 spine (81.4 ps at most, on ``u_pred_return``'s entry clocks); the slice
 copies read 56.1 ps at most (``runs/R6/flat_clock_slew.txt``). Setup and
 hold are met there in every mode: +6.9 ps at SS and +6.1 ps at FF
-(``runs/R6/flat_summary.txt``).
+(``runs/R6/flat_summary.txt``). On release run R8, with the top's tree
+drivers sized and its leaf parents moved (run T13), it fails with 18 pins:
+14 in the spine (83.1 ps at most, ``u_pred_return``'s entry clocks
+``g_entry[1]`` and ``g_entry[4]``) and two each in ``u_slice_nw`` and
+``u_slice_ne`` (77.6 and 65.0 ps), the first tree pins behind their
+``clk`` pins, which the top's tree reaches over a longer net than in R6
+(``runs/R8/flat_clock_slew.txt``). Setup and hold are met in every mode:
++8.9 ps at SS and +4.5 ps at FF (``runs/R8/flat_summary.txt``).

@@ -49,3 +49,6 @@ the loop is not in the flow. A gated clock spread over 164 um needs a
 repeater on its first net, which neither this loop nor the split of leaf
 parents (``split_long_branches``, which leaves nets that a clock gate feeds
 alone) provides.
+
+Since 08abd61 the loop is in the flow, after run T13's move of leaf parents,
+and release run R8 routes it.

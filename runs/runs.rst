@@ -381,6 +381,26 @@ name in this folder.
      - 0
      - not run
      - 3,998.8
+   * - R8 (slice)
+     - slice
+     - 08abd61
+     - one make signoff, 7 threads: SIGNOFF PASS (29 checks); final DEF byte for byte R6's
+     - +11.8 at sign-off
+     - 0
+     - +7.5 at sign-off
+     - 0
+     - 0
+     - 6,671.1
+   * - R8 (top)
+     - top
+     - 08abd61
+     - the same run: SIGNOFF PASS (30 checks); power 218.48 mW; flat timing met, its clock slew check failed (18 pins); slice budgets passed; targets failed (top hold buffers 1,908, spreads)
+     - +26.8 at sign-off; flat +8.9
+     - 0
+     - +12.5 at sign-off; flat +4.5
+     - 0
+     - 0
+     - 3,910.0
 
 RTL freeze
 ----------

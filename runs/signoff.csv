@@ -15,15 +15,15 @@ ibc_slice,timed_endpoints,38966
 ibc_slice,wire_length_um,296892
 ibc_top,bench_bist_cycles,2583
 ibc_top,bench_block16_cycles,479
-ibc_top,cell_area_um2,3912.19
+ibc_top,cell_area_um2,3910.01
 ibc_top,core_area_um2,90043.7
 ibc_top,die_area_um2,91357.1
 ibc_top,excepted_endpoints,160
 ibc_top,exceptions,7
-ibc_top,hold_slack_ns,0.008501
+ibc_top,hold_slack_ns,0.012519
 ibc_top,period_ns,0.943
-ibc_top,power_mw,218.374
-ibc_top,setup_slack_ns,0.007766
+ibc_top,power_mw,218.482
+ibc_top,setup_slack_ns,0.026789
 ibc_top,synth_cells,16851
 ibc_top,timed_endpoints,34214
-ibc_top,wire_length_um,468033
+ibc_top,wire_length_um,468660

@@ -9,7 +9,7 @@ the prediction one 16-sample row a cycle. It is four hardened slices
 (`ibc_slice`, each with four 256x128 SRAMs and six SAD columns) around a
 spine (`ibc_top`), in ASAP7 at 1.06 GHz, with memory BIST and scan.
 
-![Top level after routing, release run R6](runs/pictures/R6_ibc_top_routed.png)
+![Top level after routing, release run R8](runs/pictures/R8_ibc_top_routed.png)
 
 The specification is in `doc/spec.rst` and the ports, packets and registers
 in `doc/interface.rst`. The review of the plan is `doc/design_review.rst`,
@@ -18,59 +18,63 @@ the verification record `doc/verification.rst`, the test note
 
 ## Targets and results
 
-Figures come from run R6, the release 1.2 run: one `make signoff` from a
-clean checkout of commit c662cf9, 8 threads (record `runs/R6.rst`, excerpts
-in `runs/R6/`). Where a figure changed since release 1.1, R2's is beside it.
-Commits after c662cf9 change the fault script of our own check
-(1c8b00f, under which the top's sign-off ran again), records and documents
-only.
+Figures come from run R8, the release 1.2 run: one `make signoff` from a
+clean checkout of commit 08abd61, 7 threads (record `runs/R8.rst`, excerpts
+in `runs/R8/`). R8's slice is byte for byte that of runs R6 and R7, so its
+slice figures are theirs too. Where a figure changed since release 1.1,
+R2's is beside it. Commits after 08abd61 change records and documents only.
 
-| target | specification | measured (R6) | R2, release 1.1 |
+| target | specification | measured (R8) | R2, release 1.1 |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 943 ps | setup met | slice +11.8 ps, top +7.8 ps (sign-off); flat across both levels +6.9 ps | slice +4.2, top +20.2, flat +7.7 ps |
-| hold at FF (and SS) | met in every mode | slice +7.5 ps, top +8.5 ps (sign-off); flat +6.1 ps at FF, +26.4 ps at SS | slice +7.2, top +3.7, flat +3.7 and +15.3 ps |
-| scan shift hold across slice boundaries at FF | met | flat, shift: +6.1 ps (register to register), +35.8 ps across slices | +3.7, +16.6 ps |
+| clock, SS 0.63 V 100 C, 943 ps | setup met | slice +11.8 ps, top +26.8 ps (sign-off); flat across both levels +8.9 ps | slice +4.2, top +20.2, flat +7.7 ps |
+| hold at FF (and SS) | met in every mode | slice +7.5 ps, top +12.5 ps (sign-off); flat +4.5 ps at FF, +12.5 ps at SS | slice +7.2, top +3.7, flat +3.7 and +15.3 ps |
+| scan shift hold across slice boundaries at FF | met | flat, shift: +4.5 ps (register to register), +25.0 ps across slices | +3.7, +16.6 ps |
 | 16x16 template block | at most 480 cycles | 479 (bench `test=workload`) | same |
 | BIST result | within 3,000 cycles | 2,583, on RTL and on the final netlists of both levels | same |
-| cells | about 26,000 a slice, 14,000 top | 47,017 a slice synthesized, 49,509 placed; top 16,851 synthesized, 25,551 placed | 52,213 and 28,324 placed |
-| cell area | | slice 6,671.1 um2, top 3,912.2 um2 | 6,957.6 and 4,212.0 um2 |
+| cells | about 26,000 a slice, 14,000 top | 47,017 a slice synthesized, 49,509 placed; top 16,851 synthesized, 25,507 placed | 52,213 and 28,324 placed |
+| cell area | | slice 6,671.1 um2, top 3,910.0 um2 | 6,957.6 and 4,212.0 um2 |
 | slice utilization | 53% | floorplan sized at 53%; routed 56.0% (`make targets`) | 58.4% |
 | outline | about 1.3 : 1 | 346.7 x 263.5 um, 1.316; 91,357 um2 (goal at most 92,500); slice 17,819 um2 (goal at most 18,000) | same |
 | channels between slices | at most 12 um | 10.78 um | same |
-| SLVT share | at most 28% of cells | slice 15.3%, top 13.9%, all levels 15.1% | 17.3%, 12.9%, 16.8% |
+| SLVT share | at most 28% of cells | slice 15.3%, top 14.2%, all levels 15.1% | 17.3%, 12.9%, 16.8% |
 | scan chains | at most 500 flops | slice 20 chains of 296 to 305; spine 16 chains of 293 to 352, three of them the pass-through's own | same |
-| clock slew at TT | at most 60 ps | sign-off, register clock pins: slice 51.0 ps, top 32.5 ps; flat, every tree pin: slices at most 56.1 ps, spine 67 pins over 60 ps (at most 81.4 ps) | slice 53.1 ps, top 33.9 ps; flat 179 pins over |
+| clock slew at TT | at most 60 ps | sign-off, register clock pins: slice 51.0 ps, top 31.3 ps; flat, every tree pin: 18 pins over 60 ps, 14 in the spine (at most 83.1 ps) and 2 each in `u_slice_nw` and `u_slice_ne` (77.6 and 65.0 ps) | slice 53.1 ps, top 33.9 ps; flat 179 pins over |
 | static IR drop | 1.0% slice, 1.5% top, of 2.5% | slice 0.21%, top 1.09% | slice 0.16% |
-| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: 83 of the slice's 195 and 349 of the top's 945 over three draws each) | clean |
-| power (workload) | below release 1.1 (goal) | slice 51.32 mW, top 218.37 mW with the slices | 51.39 and 219.06 mW |
-| hold buffers | slice at most 2,000, top at most 1,500 | slice 1,408, top 2,005 | 4,018 and 4,655 |
-| clock insertion at SS | slice registers at most 320 ps from its pin; slice pins at most 210 ps from the top's port | 297.1 ps; 204.6 ps | 322.7 and 221.4 ps |
-| register clock spread at SS | slice 70, spine 90, both levels 110 ps | 101.2, 120.3, 148.5 ps | 137.0, 161.9, 189.5 ps |
+| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: 105 of the slice's 195 over five draws, 345 of the top's 945 over three) | clean |
+| power (workload) | below release 1.1 (goal) | slice 51.32 mW, top 218.48 mW with the slices | 51.39 and 219.06 mW |
+| hold buffers | slice at most 2,000, top at most 1,500 | slice 1,408, top 1,908 | 4,018 and 4,655 |
+| clock insertion at SS | slice registers at most 320 ps from its pin; slice pins at most 210 ps from the top's port | 297.1 ps; 202.8 ps | 322.7 and 221.4 ps |
+| register clock spread at SS | slice 70, spine 90, both levels 110 ps | 101.2, 157.1, 167.5 ps (R6 and R7: 101.2, 120.3, 148.5 ps) | 137.0, 161.9, 189.5 ps |
+| slice port budgets, both sides of every split | met | met; thinnest +1.4 ps (top's side of `row_valid`, `u_slice_nw`) | slice side of `row_data` -1.5 ps |
 
 ## Release 1.2
 
 Release 1.2 takes back hold buffers, clock insertion and power at both
-levels without giving up margin. Its release run is R6 (`runs/R6.rst`): `make
-signoff` in a fresh clone of c662cf9 with an empty build folder, 8 threads,
-09:19 to 12:09 (2 h 50 min). The top's sign-off in that run failed only
-`faults`, on our own fault script, which had not followed the BUFx4 that
-a449b87 put behind every slice `scan_in` port; 1c8b00f fixes the script, and
-the top's sign-off ran again on the same databases at 1c8b00f.
+levels without giving up margin. Its release run is R8 (`runs/R8.rst`):
+`make signoff` in a fresh clone of 08abd61 with an empty build folder and
+the locked files beside it, 7 threads, 13:43 to 16:44 (3 h 01 min), beside
+release run R7 for its first two hours.
 
-**Release 1.2 is signed off at both levels.** Verdicts of R6:
+**Release 1.2 is signed off at both levels by that one run.** Verdicts of R8:
 
-- `ibc_slice`: SIGNOFF PASS (29 checks passed), at c662cf9.
+- `ibc_slice`: SIGNOFF PASS (29 checks passed).
 - `ibc_top`: SIGNOFF PASS (30 checks passed, `levels` and the power goal
-  among them), at 1c8b00f on R6's databases.
+  among them).
 - Flat timing across both levels: setup and hold met in func, mbist and
-  shift at SS and FF (+6.9 ps setup at SS, +6.1 ps hold at FF).
-- Power: slice 51.32 mW, top 218.37 mW with the slices, both below release
+  shift at SS and FF (+8.9 ps setup at SS, +4.5 ps hold at FF).
+- Power: slice 51.32 mW, top 218.48 mW with the slices, both below release
   1.1 (51.39 and 219.06 mW).
+- The slices' budget check passes in func and mbist.
 
-Three of the project's own checks fail in R6, and are listed below and in
+Release run R7 (`runs/R7.rst`), `make signoff` of a7d1898 (R6's flow with
+the corrected fault script) started first in the same session, 12:45 to
+15:35 at 8 threads, also signed off both levels in one run; its final
+layouts are byte for byte R6's. Release run R6 (c662cf9) had signed off the
+top only in a second sign-off, after our fault script failed in the run.
+
+Two of the project's own checks fail in R8, and are listed below and in
 `signoff/pending`: `make targets` (the top's hold buffers and the register
-spreads), the clock-slew part of `make flat-timing` (spine pins) and `make
-slice-budgets` (one group on the top's side).
+spreads) and the clock-slew part of `make flat-timing`.
 
 What changed since release 1.1:
 
@@ -81,6 +85,12 @@ What changed since release 1.1:
   registers and split long nets of leaf buffers
   (`flow/common/clock_balance.tcl`); the slice's root buffers stand at its
   `clk` pin and its tree is built to 40 ps.
+- The top's tree stage sizes each tree driver up while a pin that it drives
+  is over 40 ps at SS, and moves each leaf parent halfway from its driver to
+  its leaf buffers (runs T12, T13).
+- The top's flow holds every slice input to its budget after the slice's
+  clock pin and mean register arrival (flow only, run B1); R6 had missed it
+  on `job_data` into `u_slice_nw` by 18.2 ps.
 - The tree builder adds no dummy loads at either level; they drew 0.24 mW
   of the slice's clock power (run P2). The slice's global-route stage
   recovers power by sizing down cells with slack, then repairs slew and
@@ -97,28 +107,32 @@ What changed since release 1.1:
 
 Open, in `signoff/pending`, each with its cause and attempts:
 
-- The top's hold buffers: 2,005 against a target of 1,500 (R2: 4,655).
-- Register spread at SS: 101.2, 120.3 and 148.5 ps against 70, 90 and 110
-  ps (R2: 137.0, 161.9, 189.5).
-- Flat clock slew: 67 spine tree pins over 60 ps at TT, at most 81.4 ps
-  (R3: 94, R2: 179); none in the slices. Run T12 sized the top's tree
-  drivers to the build slew and took the tree stage's estimate from 22 pins
-  over 60 ps to 4, but was not routed, so it is a patch beside its record.
-- The slices' budget check fails on the top's side of `job_data` into
-  `u_slice_nw`: 518.2 ps of its 500 ps. Flat timing meets that group with
-  190.9 ps of slack. On R6's top at SS, the balance stage's padding buffer in
-  front of `u_job_ctrl`'s clock gate (34.9 ps) launches `job_data[0]` at
-  466.9 ps, and four placement buffers (BUFx2, BUFx3) carry it 371 ps to the
-  pin.
+- The top's hold buffers: 1,908 against a target of 1,500 (R6 2,005, R2
+  4,655).
+- Register spread at SS: 101.2, 157.1 and 167.5 ps against 70, 90 and 110
+  ps. R6 and R7 read 101.2, 120.3 and 148.5 ps: T13's tree changes moved
+  the spine's earliest register from 353.2 to 332.4 ps (R2: 137.0, 161.9,
+  189.5).
+- Flat clock slew: 18 tree pins over 60 ps at TT (R6 67, R2 179). 14 are in
+  the spine, on `u_pred_return`'s entry clocks, whose routed nets read up to
+  83.1 ps where the tree stage's estimate read 49 ps. Two each are in
+  `u_slice_nw` and `u_slice_ne`, behind their `clk` pins, which the top's
+  tree in R8 drives from buffers further away than in R6 (75 um on
+  `u_slice_nw`).
 
-The own checks that pass in R6: four-state simulation, scan shift through
+Weaknesses read in R8 and left: the top's side of `row_valid` into the spine
+has 1.4 ps of its budget, since the flow holds only the slices' inputs to
+their budgets; the top's spine power rose by 0.11 mW with the tree changes.
+
+The own checks that pass in R8: four-state simulation, scan shift through
 every chain of both levels, collar proof, scan-input proof, BIST on both
-final netlists, hand-off views, test note and pin table. Sign-off's DRC
-passed on its own draw and on two more draws of each level's R6 databases
-(`--only drc --seed 1` and `--seed 2`): the slice's three draws covered 83
-of its 195 windows, the top's 349 of its 945. CI passed 11 of 11
-in a fresh clone with an empty HOME on 4896d60 (1,068 s, beside release run
-R6); the commits after it change the fault script, records and documents.
+final netlists, hand-off views, the slices' budgets, test note and pin
+table. Sign-off's DRC passed on its own draw and on two more draws of each
+level's R8 databases (`--only drc`, seeds 3 and 4 for the slice, whose
+layout R6's seeds 1 and 2 had drawn already, and seeds 1 and 2 for the
+top). CI passed 11 of 11 in a fresh clone with an empty HOME on 08abd61
+(891 s, beside release run R8); the commits after it change records and
+documents.
 
 Release runs R4 (b7aa17d) and R5 (ebb5c58) were stopped: R4 carried no power
 change, and R5's slice failed electrical on slews that power recovery had

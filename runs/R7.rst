@@ -5,7 +5,7 @@ Release run R6 signed off the top only in a second sign-off at 1c8b00f,
 after our fault script had failed in its own run. R7 is ``make signoff`` in
 a fresh clone of a7d1898 (R6's flow with the fault script of 1c8b00f) with
 an empty build folder and the locked files beside it, 8 threads, started
-first in its session: 12:45 to 15:35 (2 h 50 min of wall time). From 13:43
+before release run R8: 12:45 to 15:35 (2 h 50 min of wall time). From 13:43
 on, release run R8 ran beside it at 7 threads, and before that two to three
 development runs of the top (3 to 4 threads).
 

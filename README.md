@@ -67,7 +67,7 @@ release run R7 for its first two hours.
 - The slices' budget check passes in func and mbist.
 
 Release run R7 (`runs/R7.rst`), `make signoff` of a7d1898 (R6's flow with
-the corrected fault script) started first in the same session, 12:45 to
+the corrected fault script), started before R8, 12:45 to
 15:35 at 8 threads, also signed off both levels in one run; its final
 layouts are byte for byte R6's. Release run R6 (c662cf9) had signed off the
 top only in a second sign-off, after our fault script failed in the run.

@@ -167,3 +167,4 @@ early-slice: $(SLICE_DIR)/3_3_place.odb
 -include ci.mk
 -include checks.mk
 include handoff.mk
+include eco/eco1/eco.mk

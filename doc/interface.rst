@@ -230,8 +230,8 @@ ignored. A read of an unmapped address returns 0.
    * - 0x00
      - ``ID``
      - RO
-     - 0x1BC006
-     - 0x1BC0 in [23:8], ``NUM_COLUMNS`` in [7:0]
+     - 0x1BC006 (release 1.2), 0x1BC106 (ECO 1)
+     - 0x1BC0 in [23:8] in release 1.2, 0x1BC1 with ECO 1; ``NUM_COLUMNS`` in [7:0]
    * - 0x01
      - ``TM_DEFAULT``
      - RW
@@ -239,9 +239,10 @@ ignored. A read of an unmapped address returns 0.
      - fallback vector of a template search: x in [8:0], y in [15:9], signed; [23:16] read 0
    * - 0x02
      - ``BLOCK_COUNT``
-     - RO
+     - RO (release 1.2), RW (ECO 1)
      - 0
-     - blocks completed since reset, modulo 2^24
+     - blocks completed since reset, modulo 2^24; with ECO 1, since reset or
+       the last write to it, whichever is later
    * - 0x03
      - ``BIST_RESULT``
      - RO
@@ -252,6 +253,14 @@ ignored. A read of an unmapped address returns 0.
      - RW
      - 0
      - free for software
+
+**ECO 1** (release 1.3) changes two registers and nothing else. A
+``REG_WRITE`` to ``BLOCK_COUNT`` sets it to 0, whatever its write data, so
+that software can count the blocks of one frame without a reset. ``ID`` reads
+0x1BC106, so that software can tell a design with ECO 1 from one without it.
+In release 1.2 a write to ``BLOCK_COUNT`` is ignored, as for every read-only
+register, and ``ID`` reads 0x1BC006. The order of a clearing write against
+blocks, reset and BIST is in `Ordering and shared resources`_.
 
 The macro index is 4k + m, for slice k (0 ``u_slice_nw``, 1 ``u_slice_ne``,
 2 ``u_slice_sw``, 3 ``u_slice_se``) and SRAM m (0 to 3) of that slice.
@@ -339,6 +348,28 @@ region reconstructed after its words have been accepted.
 
 **Configuration writes against reads.** A read returns the value written by
 the last ``REG_WRITE`` accepted before it.
+
+**Writes to BLOCK_COUNT against blocks (ECO 1).** The count counts a
+block at the edge after its last row and its vector have been transferred.
+A write to ``BLOCK_COUNT`` sets the count to 0 at the edge after the write's
+packet was decoded. The two cannot fall in one cycle: after a block packet,
+``cmd_ready`` stays low until that block has been counted, and the earliest
+packet accepted after it is decoded at least two edges after the count
+changed. So a write accepted after a block packet clears a count that
+includes that block. A read accepted after the write and before any later
+block packet returns 0, and the first block whose packet is accepted after
+the write makes the count 1. (Were both to
+arrive in one cycle, the write would win and the count would read 0.)
+
+**Writes to BLOCK_COUNT after reset and BIST (ECO 1).** Reset sets the count
+to 0, and a packet transferred while ``rst_n`` is low, or at the first edge
+at which it is low, is discarded. A write accepted in the first cycle in
+which ``cmd_ready`` is high after reset leaves the count at 0, and counting
+starts from 0 with the next block. BIST neither counts nor clears: the
+count keeps the blocks before ``BIST_START``. ``cmd_ready`` stays low after
+``BIST_START`` until the BIST result has been transferred, so a write
+accepted after ``BIST_START`` clears the count after BIST has ended, and a
+write accepted before it has cleared the count before BIST starts.
 
 **BIST against commands and words.** ``BIST_START`` starts only when the
 broadcast pipeline and the ``pred``, ``bv`` and ``rsp`` output registers are

@@ -450,3 +450,77 @@ drivers sized and its leaf parents moved (run T13), it fails with 18 pins:
 ``clk`` pins, which the top's tree reaches over a longer net than in R6
 (``runs/R8/flat_clock_slew.txt``). Setup and hold are met in every mode:
 +8.9 ps at SS and +4.5 ps at FF (``runs/R8/flat_summary.txt``).
+
+ECO 1
+-----
+
+ECO 1 (a write to ``BLOCK_COUNT`` clears it, ``ID`` reads 0x1BC106) is a
+patch to the testbench, ``eco/eco1/tb.patch``, applied with the RTL and model
+patches to the copy in ``build/eco1/src``. The bench file of the project
+stays release 1.2's. The patched bench checks every accepted packet against
+the interface document as well as against the patched model, so a shared
+misreading of ECO 1 in model and RTL would still fail. It keeps its own
+block count, which rises with each accepted block and returns to 0 on reset
+or on a write to address 0x02, and compares every ``BLOCK_COUNT`` read with
+it. Every ``ID`` read is compared with 0x1BC106. Where a case needs a write in
+a given cycle, such as the first ``cmd_ready`` pulse after a block, the bench
+records where the write was accepted and fails if it landed elsewhere.
+
+The new cases run inside the existing runs, since sign-off takes twelve runs
+at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - runs
+     - what is checked
+   * - clear in mid-traffic
+     - ``workload``, ``stalls`` (two seeds)
+     - a read after block 12 returns 12, a write of 0x5A5A5A, a read returns
+       0, then more blocks with a read every 8 blocks; ``stalls`` adds two
+       writes and a read under back-pressure around its BIST
+   * - clear right after reset
+     - ``reset`` (two seeds)
+     - a write with nonzero data in the first ``cmd_ready`` cycle after a
+       reset in a search, with a window word beside it, then 0, one block, 1
+   * - clear in the first ``cmd_ready`` cycle after a block
+     - ``barrier``
+     - four rounds of template and block-copy blocks with ``pred`` or ``bv``
+       stalled and words held, ending on the last row (three rounds) or on
+       the vector (one), then 0, one block, 1
+   * - BIST and write data
+     - ``barrier``, ``regs``
+     - BIST neither counts nor clears (2 before, 2 after); a write just
+       before ``BIST_START`` and one in the first ``cmd_ready`` cycle after a
+       BIST result each give 0, then 1; write data 0xFFFFFF among others
+   * - address and opcode decode
+     - ``regs``
+     - writes to the eight addresses one bit away from 0x02, and eleven other
+       opcodes with 0x02 in [55:48], leave the count alone
+   * - ``ID``
+     - every run that reads it, and ``tests/xcheck_tb.sv``
+     - 0x1BC106
+
+Two existing checks change with ECO 1, each with its reason in the patch. The
+``regs`` run wrote ``BLOCK_COUNT`` as a read-only register and expected the
+write to be ignored; it now runs a block first and expects the write to clear
+the count. The four-state simulation expected ID 0x1BC006; it now expects
+0x1BC106, and it also writes ``BLOCK_COUNT`` with unknown data and reads 0.
+
+On release 1.2's RTL the patched bench and model fail 8 of the 12 runs (for
+example ``regs``: got 0x901BC006, expected 0x901BC106, and ``workload``: got
+0x9200000C, expected 0x92000000), and the patched four-state simulation fails
+on both the ID and the count. Sign-off's mutants on the ECO configuration
+(``--only mutants``) killed 30 of 30; one fell in the changed logic
+(``packet_write`` inverted in the clear) and was caught by ``regs``. Hand
+mutants of the changed logic were run on scratch copies: a clear on any write,
+on any packet to 0x02, with address bit 7 or bit 0 ignored, a clear that loads
+1, a lost reset of the count, and the old ID were all caught. One survives:
+``block_done`` taking priority over the clear. The two cannot fall in one
+cycle (interface, Ordering and shared resources), so no port can tell the
+priorities apart, and the bench has no test for it.
+
+Not checked for ECO 1: a clearing write at the first edge of a reset (reset
+clears the count anyway, so no port shows whether the write was dropped), and
+coverage of the patched RTL.

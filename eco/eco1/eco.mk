@@ -70,8 +70,9 @@ $(ECO1_DIR)/6_final.def $(ECO1_DIR)/6_final.v $(ECO1_DIR)/6_final.spef: $(ECO1_D
 	@test -f $@
 
 # The scan chains are those of release 1.2
-$(ECO1_DIR)/scan_chains.tsv: $(TOP_DIR)/scan_chains.tsv
-	cp $< $@
+$(ECO1_DIR)/scan_chains.tsv: $(TOP_DIR)/6_final.odb
+	@mkdir -p $(ECO1_DIR)
+	cp $(TOP_DIR)/scan_chains.tsv $@
 
 # GDS as the top's, with the slice's own GDS merged in
 $(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/6_final.def $(TOP_SLICE_GDS)

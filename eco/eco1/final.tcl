@@ -41,8 +41,7 @@ report_checks -through $eco_pins -path_delay min -corner FF -group_path_count 5 
   > $reports/eco1_min.rpt
 set setup [get_property [lindex [find_timing_paths -through $eco_pins -path_delay max -corner SS] 0] slack]
 set hold [get_property [lindex [find_timing_paths -through $eco_pins -path_delay min -corner FF] 0] slack]
-puts [format "eco1: paths through the new cells, setup %.1f ps at SS, hold %.1f ps at FF" \
-  [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+puts [format "eco1: paths through the new cells, setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco1_electrical.rpt
 source $flow_dir/figures.tcl
 report_figures eco1

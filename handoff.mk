@@ -2,32 +2,53 @@
 # The views are read from the final databases in place and never rebuild them, so a missing
 # input fails: run the flow of both levels first (make final-top gds-top and the flat extraction).
 
-HANDOFF_DIR ?= build/handoff
+# Release 1.3 is ECO 1 on release 1.2's routed top, with the same slices. make handoff builds
+# its views from build/eco1 into build/handoff (make eco1 and eco1-flat-timing first), and
+# make handoff RELEASE=1.2 builds release 1.2's from build/top into build/handoff-1.2.
+# make slice-budgets follows RELEASE in the same way.
+RELEASE ?= 1.3
+HANDOFF_RELEASES := 1.2 1.3
+HANDOFF_DIR_1.2 := build/handoff-1.2
+HANDOFF_DIR_1.3 := build/handoff
+HANDOFF_DIR ?= $(HANDOFF_DIR_$(RELEASE))
+
+# ECO 1's folders are set in eco/eco1/eco.mk and checks.mk, which come after this file.
+HANDOFF_TOP_1.2 = $(TOP_DIR)
+HANDOFF_TOP_1.3 = $(ECO1_DIR)
+HANDOFF_FLAT_1.2 = $(FLAT_DIR)
+HANDOFF_FLAT_1.3 = $(ECO1_FLAT)
+HANDOFF_TOP = $(HANDOFF_TOP_$(RELEASE))
+HANDOFF_FLAT = $(HANDOFF_FLAT_$(RELEASE))
+
 HANDOFF_THREADS ?= 2
 HANDOFF_TOP_SDC ?= constraints/ibc_top.sdc
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func mbist shift
 
 HANDOFF_OUT := $(abspath $(HANDOFF_DIR))
-HANDOFF_TOP_DB := $(TOP_DIR)/6_final.odb
-HANDOFF_TOP_SPEF := $(TOP_DIR)/6_final.spef
-HANDOFF_TOP_NETLIST := $(TOP_DIR)/6_final.v
-HANDOFF_TOP_GDS := $(TOP_DIR)/6_final.gds
-HANDOFF_SLICE_NETLIST := $(FLAT_DIR)/ibc_slice.v
-HANDOFF_SLICE_SPEF := $(FLAT_DIR)/ibc_slice.spef
+HANDOFF_TOP_DB = $(HANDOFF_TOP)/6_final.odb
+HANDOFF_TOP_SPEF = $(HANDOFF_TOP)/6_final.spef
+HANDOFF_TOP_NETLIST = $(HANDOFF_TOP)/6_final.v
+HANDOFF_TOP_GDS = $(HANDOFF_TOP)/6_final.gds
+HANDOFF_SLICE_NETLIST = $(HANDOFF_FLAT)/ibc_slice.v
+HANDOFF_SLICE_SPEF = $(HANDOFF_FLAT)/ibc_slice.spef
 HANDOFF_SLICE_VIEWS := $(VIEWS)
-HANDOFF_INPUTS := $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_NETLIST) $(HANDOFF_TOP_GDS) \
+HANDOFF_INPUTS = $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_NETLIST) $(HANDOFF_TOP_GDS) \
   $(HANDOFF_SLICE_NETLIST) $(HANDOFF_SLICE_SPEF) $(foreach corner,ss tt ff,$(HANDOFF_SLICE_VIEWS)/ibc_slice_$(corner).lib)
-HANDOFF_ENV := HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_TOP_DB=$(HANDOFF_TOP_DB) HANDOFF_TOP_SPEF=$(HANDOFF_TOP_SPEF) \
+HANDOFF_ENV = HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_TOP_DB=$(HANDOFF_TOP_DB) HANDOFF_TOP_SPEF=$(HANDOFF_TOP_SPEF) \
   HANDOFF_SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) HANDOFF_SDC=$(abspath $(HANDOFF_TOP_SDC))
 
-.PHONY: handoff handoff-inputs handoff-files handoff-lef handoff-lib handoff-sdc check-top-lib slice-budgets pin-table
+.PHONY: handoff handoff-release handoff-inputs handoff-files handoff-lef handoff-lib handoff-sdc check-top-lib slice-budgets pin-table
 
 handoff: handoff-files handoff-lef handoff-lib handoff-sdc
 	$(check_top_lib)
-	@echo "handoff: views in $(HANDOFF_DIR)"
+	@echo "handoff: release $(RELEASE) views in $(HANDOFF_DIR)"
 
-handoff-inputs:
+handoff-release:
+	@test -n "$(filter $(RELEASE),$(HANDOFF_RELEASES))" \
+	  || { echo "handoff: FAIL RELEASE is '$(RELEASE)', not one of $(HANDOFF_RELEASES)"; exit 1; }
+
+handoff-inputs: handoff-release
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
 	  test -s $$file || { echo "handoff: FAIL missing $$file"; missing=1; }; \
 	done; exit $$missing
@@ -91,17 +112,17 @@ define check_top_lib
 	done
 endef
 
-check-top-lib:
+check-top-lib: handoff-release
 	$(check_top_lib)
 
 # Port budgets of every slice copy in the flat analysis, at SS in func and mbist, on the flat
 # analysis's stitched SPEF and reference registers (make flat-timing first)
 BUDGET_TOP_NETLIST ?= $(HANDOFF_TOP_NETLIST)
-BUDGET_TOP_SPEF ?= $(FLAT_DIR)/ibc_top_stitched.spef
-BUDGET_REFERENCE ?= $(FLAT_DIR)/reference.txt
+BUDGET_TOP_SPEF ?= $(HANDOFF_FLAT)/ibc_top_stitched.spef
+BUDGET_REFERENCE ?= $(HANDOFF_FLAT)/reference.txt
 BUDGET_SLICE_NETLIST ?= $(HANDOFF_SLICE_NETLIST)
 BUDGET_SLICE_SPEF ?= $(HANDOFF_SLICE_SPEF)
-slice-budgets:
+slice-budgets: handoff-release
 	@mkdir -p $(HANDOFF_OUT)/logs
 	@for mode in func mbist; do \
 	  BUDGET_MODE=$$mode BUDGET_OUT=$(HANDOFF_OUT) BUDGET_REFERENCE=$(BUDGET_REFERENCE) BUDGET_TOP_NETLIST=$(BUDGET_TOP_NETLIST) BUDGET_TOP_SPEF=$(BUDGET_TOP_SPEF) \

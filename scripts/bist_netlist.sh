@@ -11,6 +11,7 @@ fault_sram=${BIST_NETLIST_FAULT_SRAM:-1}
 fault_bit=${BIST_NETLIST_FAULT_BIT:-93}
 fault_kind=${BIST_NETLIST_FAULT_KIND:-stuck0}
 clean_args=${BIST_NETLIST_CLEAN_ARGS:-}
+root=${BIST_NETLIST_ROOT:+$BIST_NETLIST_ROOT/}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p "$build"
 
@@ -23,8 +24,9 @@ trap 'fail "line $LINENO of $0"' ERR
 for tool in openroad yosys verilator make timeout awk; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-bench_files="rtl/ibc_pkg.sv model/ibc_model.sv tb/ibc_traffic.sv tb/ibc_tb.sv"
-models="tests/fakeram_256x128.v tests/ICGx1_ASAP7_75t_L.v"
+# An ECO's bench and model come from its patched copy (BIST_NETLIST_ROOT).
+bench_files="${root}rtl/ibc_pkg.sv ${root}model/ibc_model.sv ${root}tb/ibc_traffic.sv ${root}tb/ibc_tb.sv"
+models="${root}tests/fakeram_256x128.v ${root}tests/ICGx1_ASAP7_75t_L.v"
 for file in "$top_netlist" "$slice_db" $bench_files $models scripts/scan_cells.tcl scripts/scan_netlist.tcl; do
   [[ -f $file ]] || fail "missing $file"
 done
@@ -45,7 +47,7 @@ echo "bist-netlist: $(grep '^scan_netlist' "$build/netlist.log")"
 start=$SECONDS
 timeout "$limit" verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir "$build/obj" --cc --main --exe --prefix Vbench --top-module ibc_tb -o bench \
-  --output-groups 4 --output-split-cfuncs 1000 -Irtl -Imodel -Itb \
+  --output-groups 4 --output-split-cfuncs 1000 -I${root}rtl -I${root}model -I${root}tb \
   $models "$build/cells.v" $bench_files "$top_netlist" "$build/slice.v" > "$build/build.log" 2>&1 \
   || { grep -E "^%Error" "$build/build.log" | head -10; fail "Verilator, see $build/build.log"; }
 timeout "$limit" make -s -C "$build/obj" -f Vbench.mk -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$build/compile.log" 2>&1 \

@@ -25,11 +25,17 @@ step() {
   fi
 }
 
+# ECO 1's bench and model on its patched copy of the RTL
+eco1_function() {
+  make eco1-src && signoff run signoff/ibc_top_eco1.toml --only lock,design,bench --out "$out/eco1_function"
+}
+
 # function checks at the top, with mutants and coverage
 function_checks() {
   step top_function signoff run signoff/ibc_top.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/top_function"
   step slice_function signoff run signoff/ibc_slice.toml --only lock,design,bench --out "$out/slice_function"
   step xcheck make xcheck
+  step eco1_function eco1_function
 }
 
 # physical flow through placement, then the command's early checks

@@ -2,7 +2,7 @@
 # The specification's targets that signoff does not measure, at both levels
 # Floorplan items come from the floorplan checks' own lines; cell mix and clock from targets_level.tcl.
 # Environment: TARGETS_SLICE_DB, TARGETS_TOP_DB, TARGETS_CLOCK (0 leaves the clock out),
-# TARGETS_SLICE_SPEF and TARGETS_TOP_SPEF (optional), TARGETS_TIMEOUT (s), TARGETS_THREADS
+# TARGETS_SLICE_SPEF and TARGETS_TOP_SPEF (optional), TARGETS_TIMEOUT (s), TARGETS_THREADS, TARGETS_OUT
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -91,7 +91,7 @@ if {[auto_execok openroad] eq "" || [auto_execok timeout] eq ""} {
   puts "targets: FAIL openroad or timeout not found"
   exit 1
 }
-set build build/checks/targets
+set build [setting TARGETS_OUT build/checks/targets]
 file mkdir $build
 
 # floorplan checks of both levels

@@ -4,6 +4,7 @@ set -Eeuo pipefail
 
 build=${XCHECK_BUILD:-build/checks/xcheck}
 limit=${XCHECK_TIMEOUT:-300}
+root=${XCHECK_ROOT:+$XCHECK_ROOT/}
 mkdir -p "$build"
 
 fail() {
@@ -18,14 +19,16 @@ done
 version=$(iverilog -V 2>&1 | sed -n 1p)
 [[ $version == *"version 13."* ]] || fail "Icarus 13 expected, found: $version"
 
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+# An ECO's patched copy (XCHECK_ROOT) keeps the project's file names under its own folder.
+sources=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + f for f in json.load(open("design.json"))["files"]))' "$root") \
   || fail "cannot read the RTL list from design.json"
-models="tests/fakeram_256x128.v tests/ICGx1_ASAP7_75t_L.v"
-for file in $sources $models tests/xcheck_tb.sv; do
+models="${root}tests/fakeram_256x128.v ${root}tests/ICGx1_ASAP7_75t_L.v"
+bench=${root}tests/xcheck_tb.sv
+for file in $sources $models $bench; do
   [[ -f $file ]] || fail "missing $file"
 done
 
-iverilog -g2012 -o "$build/xcheck.vvp" -s xcheck_tb $sources $models tests/xcheck_tb.sv \
+iverilog -g2012 -o "$build/xcheck.vvp" -s xcheck_tb $sources $models $bench \
   > "$build/compile.log" 2>&1 || { grep -v "sorry: constant selects" "$build/compile.log" | tail -20; fail "compile, see $build/compile.log"; }
 
 start=$SECONDS

@@ -87,7 +87,9 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_SLICE_GDS)
 
 # Flat timing: both levels' final netlists and SPEF, every mode at SS and FF, one sta session each.
 # Every session reads the clock tree slew too, and a TT session in each mode reads only that.
-FLAT_DIR := $(TOP_DIR)/flat
+# FLAT_TOP names another top's folder with its 6_final.v and 6_final.spef, as make eco1-flat-timing does.
+FLAT_TOP ?= $(TOP_DIR)
+FLAT_DIR ?= $(FLAT_TOP)/flat
 FLAT_SLICE_DB ?= $(abspath build/slice/6_final.odb)
 FLAT_MODES := func mbist shift
 FLAT_CORNERS := SS FF
@@ -98,13 +100,13 @@ $(FLAT_DIR)/ibc_slice.v $(FLAT_DIR)/ibc_slice.spef &: $(FLAT_SLICE_DB) $(TOP_FLO
 	  $(TOP_FLOW)/extract_slice.tcl > $(FLAT_DIR)/extract_slice.log 2>&1 || { tail -20 $(FLAT_DIR)/extract_slice.log; exit 1; }
 
 # Top SPEF with the slice port nets joined in at the slice pins, so boundary nets keep both levels' wire
-$(FLAT_DIR)/ibc_top_stitched.spef: $(TOP_DIR)/6_final.spef $(FLAT_DIR)/ibc_slice.spef scripts/stitch_spef.py
-	python3 scripts/stitch_spef.py --top $(TOP_DIR)/6_final.spef --slice $(FLAT_DIR)/ibc_slice.spef --out $@
+$(FLAT_DIR)/ibc_top_stitched.spef: $(FLAT_TOP)/6_final.spef $(FLAT_DIR)/ibc_slice.spef scripts/stitch_spef.py
+	python3 scripts/stitch_spef.py --top $(FLAT_TOP)/6_final.spef --slice $(FLAT_DIR)/ibc_slice.spef --out $@
 
-flat-timing: $(TOP_DIR)/6_final.v $(FLAT_DIR)/ibc_top_stitched.spef $(FLAT_DIR)/ibc_slice.v $(FLAT_DIR)/ibc_slice.spef
+flat-timing: $(FLAT_TOP)/6_final.v $(FLAT_DIR)/ibc_top_stitched.spef $(FLAT_DIR)/ibc_slice.v $(FLAT_DIR)/ibc_slice.spef
 	@rm -f $(FLAT_DIR)/summary.txt $(FLAT_DIR)/reference.txt $(FLAT_DIR)/clock_slew.txt
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_SLEW_CORNERS); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_TOP_SPEF=$(TOP_DIR)/6_final.spef \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(FLAT_TOP)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP)/6_final.spef \
 	  FLAT_SLICE_VIEW=$(TOP_VIEWS)/ibc_slice_$$(echo $$corner | tr A-Z a-z).lib \
 	  sta -no_init -no_splash -exit scripts/flat_reference.tcl > $(FLAT_DIR)/reference_$${mode}_$$corner.log 2>&1 & \
 	done; done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
@@ -114,7 +116,7 @@ flat-timing: $(TOP_DIR)/6_final.v $(FLAT_DIR)/ibc_top_stitched.spef $(FLAT_DIR)/
 	done; done; test $$failed = 0
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_SLEW_CORNERS); do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_DIR) FLAT_REFERENCE=$(FLAT_DIR)/reference.txt \
-	  FLAT_TOP_NETLIST=$(TOP_DIR)/6_final.v FLAT_STITCHED_SPEF=$(FLAT_DIR)/ibc_top_stitched.spef \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP)/6_final.v FLAT_STITCHED_SPEF=$(FLAT_DIR)/ibc_top_stitched.spef \
 	  FLAT_SLICE_NETLIST=$(FLAT_DIR)/ibc_slice.v FLAT_SLICE_SPEF=$(FLAT_DIR)/ibc_slice.spef \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 & \
 	done; done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \

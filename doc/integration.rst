@@ -8,10 +8,15 @@ Views
 -----
 
 ``make handoff`` collects every view of ``ibc_top`` in one folder
-(``HANDOFF_DIR``, by default ``build/handoff``). It reads the final databases
-of both levels in place and never starts the flow, so a missing database or
-slice view fails it. The flow must have run first: ``make gds-top`` for the
-top and ``make flat-timing`` for the slice netlist and SPEF.
+(``HANDOFF_DIR``). Release 1.3 is ECO 1 on release 1.2's routed top with the
+same slices, so by default the views come from the ECO's database
+(``build/eco1``) and go to ``build/handoff``. ``make handoff RELEASE=1.2``
+builds release 1.2's from ``build/top`` into ``build/handoff-1.2``, and
+``make slice-budgets`` follows ``RELEASE`` in the same way. The target reads
+the final databases of both levels in place and never starts the flow, so a
+missing database or slice view fails it. The flow must have run first:
+``make eco1`` and ``make eco1-flat-timing`` for release 1.3, or ``make
+gds-top`` and ``make flat-timing`` for release 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -202,7 +202,35 @@ foreach net $rerouted {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $reports/eco1_drc.rpt -verbose 1
+
+# The router can stop on a pin of an untouched net that has lost its access point
+# (DRT-1231). That net loses its wires too, and the route starts again.
+set attempts 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco1_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {![string match *DRT-1231* $message] || ![llength $pins] || [incr attempts] > 4} {
+    error "eco1: detailed route failed: $message"
+  }
+  global_route -start_incremental
+  foreach {line pin_name} $pins {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco1: no instance for $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    puts "eco1: $pin_name had no access point, [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $net
+  }
+  global_route -end_incremental
+}
 if {[check_antennas -report_file $reports/eco1_antennas.rpt]} {
   error "eco1: antenna violations after detailed route"
 }
@@ -214,6 +242,7 @@ foreach line [split [read $drc_file] \n] {
   }
 }
 close $drc_file
+set rerouted [lsort -unique $rerouted]
 puts "eco1: [llength $added] cells added, [llength $count_pins] pins moved, [llength $rerouted] nets routed again, $markers DRC markers"
 set list_file [open $reports/eco1_nets.txt w]
 foreach net $rerouted {

@@ -47,7 +47,7 @@ eco1-src: $(ECO1_SRC)/.patched
 eco1-synth: $(ECO1_DIR)/1_synth.v
 
 # The ECO on release 1.2's routed top, then its final database and views
-$(eval $(call content_stamp,$(ECO1_DIR)/stamps/eco.md5,$(TOP_DIR)/6_final.odb $(ECO1_FLOW)/eco.tcl $(TOP_SETUP)))
+$(eval $(call content_stamp,$(ECO1_DIR)/stamps/eco.md5,$(TOP_DIR)/6_final.odb $(ECO1_FLOW)/eco.tcl $(ECO1_FLOW)/access_pins.txt $(TOP_SETUP)))
 $(ECO1_DIR)/5_1_eco1.odb: $(ECO1_DIR)/stamps/eco.md5
 	@mkdir -p $(ECO1_DIR)/logs
 	@echo "eco1: eco"

@@ -194,6 +194,20 @@ foreach inst $added {
     [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
+# Nets whose pins lost their access point in this ECO's route
+set pin_file [open [file dirname [file normalize [info script]]]/access_pins.txt]
+foreach line [split [read $pin_file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set split [string last / $line]
+  set inst [$block findInst [string range $line 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL" || [$inst findITerm [string range $line [expr {$split + 1}] end]] eq "NULL"} {
+    error "eco1: no pin $line"
+  }
+  lappend rerouted [[$inst findITerm [string range $line [expr {$split + 1}] end]] getNet]
+}
+close $pin_file
+
 # Only the touched nets are routed again
 set rerouted [lsort -unique $rerouted]
 foreach net $rerouted {
@@ -203,33 +217,17 @@ foreach net $rerouted {
 }
 global_route -end_incremental
 
-# The router can stop on a pin of an untouched net that has lost its access point
-# (DRT-1231). That net loses its wires too, and the route starts again.
-set attempts 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco1_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {![string match *DRT-1231* $message] || ![llength $pins] || [incr attempts] > 4} {
-    error "eco1: detailed route failed: $message"
+# The router can stop on a pin of an untouched net that has no access point left (DRT-1231).
+# Such a net loses its wires with the touched ones (access_pins.txt); a route that stops
+# on another names its pin for that list.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/eco1_drc.rpt -verbose 1} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    puts "eco1: add to access_pins.txt: $pin_name"
   }
-  global_route -start_incremental
-  foreach {line pin_name} $pins {
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco1: no instance for $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    puts "eco1: $pin_name had no access point, [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $net
-  }
-  global_route -end_incremental
+  error "eco1: detailed route failed: $message"
 }
 if {[check_antennas -report_file $reports/eco1_antennas.rpt]} {
   error "eco1: antenna violations after detailed route"

@@ -16,6 +16,8 @@ ECO1_PATCHES := $(sort $(wildcard $(ECO1_FLOW)/*.patch))
 ECO1_COPIED := $(wildcard rtl/*.sv model/*.sv tb/*.sv tests/*.sv tests/*.v)
 ECO1_ORFS := $(ECO1_DIR)/orfs/results/asap7/ibc_top/base
 ECO1_ENV := TOP_BUILD=$(TOP_DIR) ECO1_BUILD=$(ECO1_DIR) SLICE_VIEWS=$(TOP_VIEWS) QT_QPA_PLATFORM=offscreen
+# Stages after the first read their input from the ECO's own folder
+ECO1_STAGE_ENV := TOP_BUILD=$(ECO1_DIR) ECO1_BUILD=$(ECO1_DIR) SLICE_VIEWS=$(TOP_VIEWS) QT_QPA_PLATFORM=offscreen
 
 # The patched copy. Each patch is for patch -p1 from the project's root.
 $(eval $(call content_stamp,$(ECO1_DIR)/stamps/src.md5,$(ECO1_COPIED) $(ECO1_PATCHES)))
@@ -46,22 +48,54 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/stamps/synth.md5
 eco1-src: $(ECO1_SRC)/.patched
 eco1-synth: $(ECO1_DIR)/1_synth.v
 
-# The ECO on release 1.2's routed top, then its final database and views
-$(eval $(call content_stamp,$(ECO1_DIR)/stamps/eco.md5,$(TOP_DIR)/6_final.odb $(ECO1_FLOW)/eco.tcl $(ECO1_FLOW)/access_pins.txt $(TOP_SETUP)))
-$(ECO1_DIR)/5_1_eco1.odb: $(ECO1_DIR)/stamps/eco.md5
+# The ECO on release 1.2's routed top: new cells placed and the touched nets unrouted, every other
+# net held as fixed shapes while the touched nets are routed, their wires spliced back, then the
+# final database and views
+$(eval $(call content_stamp,$(ECO1_DIR)/stamps/eco.md5,$(TOP_DIR)/6_final.odb $(ECO1_FLOW)/eco.tcl $(TOP_SETUP)))
+$(ECO1_DIR)/5_1_eco1_placed.odb $(ECO1_DIR)/eco1_nets.txt &: $(ECO1_DIR)/stamps/eco.md5
 	@mkdir -p $(ECO1_DIR)/logs
 	@echo "eco1: eco"
 	@$(ECO1_ENV) /usr/bin/time -f "eco %e s" -a -o $(ECO1_DIR)/logs/times.txt \
 	  openroad -no_init -threads $(TOP_THREADS) -exit $(ECO1_FLOW)/eco.tcl > $(ECO1_DIR)/logs/eco.log 2>&1 \
 	  || (grep -v STA-1212 $(ECO1_DIR)/logs/eco.log | tail -20; exit 1)
 	@grep "^eco1: [0-9]" $(ECO1_DIR)/logs/eco.log
+	@test -f $(ECO1_DIR)/5_1_eco1_placed.odb
+
+$(eval $(call content_stamp,$(ECO1_DIR)/stamps/hold.md5,$(ECO1_DIR)/5_1_eco1_placed.odb $(ECO1_FLOW)/hold_nets.py))
+$(ECO1_DIR)/5_1_eco1_held.odb $(ECO1_DIR)/eco1_route.txt &: $(ECO1_DIR)/stamps/hold.md5
+	openroad -python -no_init -exit $(ECO1_FLOW)/hold_nets.py $(ECO1_DIR)/5_1_eco1_placed.odb $(ECO1_DIR)/eco1_nets.txt \
+	  $(ECO1_DIR)/5_1_eco1_held.odb $(ECO1_DIR)/eco1_route.txt > $(ECO1_DIR)/logs/hold_nets.log 2>&1 \
+	  || { tail -20 $(ECO1_DIR)/logs/hold_nets.log; exit 1; }
+	@grep "^hold_nets:" $(ECO1_DIR)/logs/hold_nets.log
+
+$(eval $(call content_stamp,$(ECO1_DIR)/stamps/route.md5,$(ECO1_DIR)/5_1_eco1_held.odb $(ECO1_FLOW)/route.tcl $(TOP_SETUP)))
+$(ECO1_DIR)/5_1_eco1_routed.odb: $(ECO1_DIR)/stamps/route.md5
+	@echo "eco1: route"
+	@$(ECO1_STAGE_ENV) /usr/bin/time -f "route %e s" -a -o $(ECO1_DIR)/logs/times.txt \
+	  openroad -no_init -threads $(TOP_THREADS) -exit $(ECO1_FLOW)/route.tcl > $(ECO1_DIR)/logs/route.log 2>&1 \
+	  || (grep -v STA-1212 $(ECO1_DIR)/logs/route.log | tail -20; exit 1)
+	@grep "^eco1:" $(ECO1_DIR)/logs/route.log
+	@test -f $@
+
+$(eval $(call content_stamp,$(ECO1_DIR)/stamps/splice.md5,$(ECO1_DIR)/5_1_eco1_placed.odb $(ECO1_DIR)/5_1_eco1_routed.odb \
+  $(ECO1_FLOW)/splice.py))
+$(ECO1_DIR)/5_1_eco1_spliced.odb: $(ECO1_DIR)/stamps/splice.md5
+	openroad -python -no_init -exit $(ECO1_FLOW)/splice.py $(ECO1_DIR)/5_1_eco1_placed.odb $(ECO1_DIR)/5_1_eco1_routed.odb \
+	  $(ECO1_DIR)/eco1_route.txt $@ > $(ECO1_DIR)/logs/splice.log 2>&1 || { tail -20 $(ECO1_DIR)/logs/splice.log; exit 1; }
+	@grep "^splice:" $(ECO1_DIR)/logs/splice.log
+
+$(eval $(call content_stamp,$(ECO1_DIR)/stamps/finish.md5,$(ECO1_DIR)/5_1_eco1_spliced.odb $(ECO1_FLOW)/finish.tcl $(TOP_SETUP)))
+$(ECO1_DIR)/5_1_eco1.odb: $(ECO1_DIR)/stamps/finish.md5
+	@echo "eco1: finish"
+	@$(ECO1_STAGE_ENV) openroad -no_init -threads $(TOP_THREADS) -exit $(ECO1_FLOW)/finish.tcl > $(ECO1_DIR)/logs/finish.log 2>&1 \
+	  || (grep -v STA-1212 $(ECO1_DIR)/logs/finish.log | tail -20; exit 1)
 	@test -f $@
 
 $(eval $(call content_stamp,$(ECO1_DIR)/stamps/final.md5,$(ECO1_DIR)/5_1_eco1.odb $(ECO1_FLOW)/final.tcl $(TOP_SETUP) \
   $(TOP_FIGURES) $(TOP_FLOW)/picture_routed.tcl))
 $(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/stamps/final.md5
 	@echo "eco1: final"
-	@$(subst TOP_BUILD=$(TOP_DIR),TOP_BUILD=$(ECO1_DIR),$(ECO1_ENV)) /usr/bin/time -f "final %e s" -a -o $(ECO1_DIR)/logs/times.txt \
+	@$(ECO1_STAGE_ENV) /usr/bin/time -f "final %e s" -a -o $(ECO1_DIR)/logs/times.txt \
 	  openroad -no_init -threads $(TOP_THREADS) -exit $(ECO1_FLOW)/final.tcl > $(ECO1_DIR)/logs/final.log 2>&1 \
 	  || (grep -v STA-1212 $(ECO1_DIR)/logs/final.log | tail -20; exit 1)
 	@grep "^eco1: \|^figures" $(ECO1_DIR)/logs/final.log

@@ -65,7 +65,6 @@ proc add_gate {name master inputs} {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # Register address and opcode of the decoded packet, from the pin registers' inverted outputs.
 # The address register bits are named after packet_fields, which they also drive.
@@ -194,61 +193,18 @@ foreach inst $added {
     [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
-# Nets whose pins lost their access point in this ECO's route
-set pin_file [open [file dirname [file normalize [info script]]]/access_pins.txt]
-foreach line [split [read $pin_file] \n] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  set split [string last / $line]
-  set inst [$block findInst [string range $line 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL" || [$inst findITerm [string range $line [expr {$split + 1}] end]] eq "NULL"} {
-    error "eco1: no pin $line"
-  }
-  lappend rerouted [[$inst findITerm [string range $line [expr {$split + 1}] end]] getNet]
-}
-close $pin_file
-
-# Only the touched nets are routed again
+# The touched nets lose their wires. Every other wire stays as it is: the next stages route
+# the touched nets with all other nets held as fixed shapes (eco/eco1/hold_nets.py).
 set rerouted [lsort -unique $rerouted]
 foreach net $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-
-# The router can stop on a pin of an untouched net that has no access point left (DRT-1231).
-# Such a net loses its wires with the touched ones (access_pins.txt); a route that stops
-# on another names its pin for that list.
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $reports/eco1_drc.rpt -verbose 1} message]
-set route_log [utl::teeStringEnd]
-if {$failed} {
-  foreach {line pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-    puts "eco1: add to access_pins.txt: $pin_name"
-  }
-  error "eco1: detailed route failed: $message"
-}
-if {[check_antennas -report_file $reports/eco1_antennas.rpt]} {
-  error "eco1: antenna violations after detailed route"
-}
-set markers 0
-set drc_file [open $reports/eco1_drc.rpt]
-foreach line [split [read $drc_file] \n] {
-  if {[string match "violation type*" $line]} {
-    incr markers
-  }
-}
-close $drc_file
-set rerouted [lsort -unique $rerouted]
-puts "eco1: [llength $added] cells added, [llength $count_pins] pins moved, [llength $rerouted] nets routed again, $markers DRC markers"
-set list_file [open $reports/eco1_nets.txt w]
+set list_file [open $eco_build/eco1_nets.txt w]
 foreach net $rerouted {
   puts $list_file [$net getName]
 }
 close $list_file
-
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-write_db $eco_build/5_1_eco1.odb
+puts "eco1: [llength $added] cells added, [llength $count_pins] pins moved, [llength $rerouted] nets to route"
+write_db $eco_build/5_1_eco1_placed.odb

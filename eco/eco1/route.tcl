@@ -1,12 +1,18 @@
-# The touched nets of ECO 1, routed with every other net held as fixed shapes
+# The nets to route of ECO 1, in a session of their own read from DEF, with every other net held
+# as special wiring. Routed from the database, the router crashed after its last pass (double
+# free), before the result could be written.
 
-set input_db 5_1_eco1_held.odb
-set clock_tree_built 1
-source [file dirname [file normalize [info script]]]/../../flow/top/load.tcl
+source [file dirname [file normalize [info script]]]/../../flow/common/libs.tcl
+source [file dirname [file normalize [info script]]]/../../flow/top/settings.tcl
 
 set eco_build $::env(ECO1_BUILD)
 set reports $eco_build/reports
 file mkdir $reports
+
+read_physical_views
+read_lef $::env(SLICE_VIEWS)/ibc_slice.lef
+read_def $eco_build/5_1_eco1_held.def
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_route -verbose
 detailed_route -output_drc $reports/eco1_drc.rpt -verbose 1
@@ -18,5 +24,5 @@ foreach line [split [read $drc_file] \n] {
   }
 }
 close $drc_file
-puts "eco1: touched nets routed, $markers DRC markers"
-write_db $eco_build/5_1_eco1_routed.odb
+puts "eco1: nets routed, $markers DRC markers"
+write_def $eco_build/5_1_eco1_routed.def

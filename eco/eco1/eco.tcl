@@ -86,9 +86,11 @@ set address_low [add_gate address_low AND5x1_ASAP7_75t_L \
 set register_packet [add_gate register_packet AND3x1_ASAP7_75t_L \
   [list A $opcode_high B $opcode_low C $address_low]]
 
-# Count clear: REG_WRITE (opcode 0x8) to address 0x02
-set address_1 [add_gate address_1 INVx1_ASAP7_75t_L [list A $address_n(49)]]
-set clear_n [add_gate count_clear_n NAND3x1_ASAP7_75t_L \
+# Count clear: REG_WRITE (opcode 0x8) to address 0x02. Address bit 49's register sits 100 um
+# north of the others, so one strong inverter there drives both decodes, and the gates that drive
+# the long wires south to block_count and rsp_data are sized for them.
+set address_1 [add_gate address_1 INVx3_ASAP7_75t_L [list A $address_n(49)]]
+set clear_n [add_gate count_clear_n NAND3x2_ASAP7_75t_L \
   [list A $register_packet B $opcode_n(60) C $address_1]]
 
 # Each block_count bit's next state is an AND with the buffered reset. That pin moves to the
@@ -138,38 +140,60 @@ foreach iterm $count_pins {
   puts "eco1: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved to eco1_net_count_keep"
 }
 
-# ID: bit 8 of a read response of address 0x00 is now 1, unless the BIST result takes the register
-set bist_valid [find_net bist_result_valid]
-set read_free [add_gate read_free NOR2x1_ASAP7_75t_L [list A $opcode_n(60) B $bist_valid]]
-set read_id [add_gate read_id AND3x1_ASAP7_75t_L [list A $register_packet B $address_n(49) C $read_free]]
+# ID: bit 8 of a read response of address 0x00 is now 1, unless the BIST result takes the
+# register. The read decode stays north with the pin registers; the BIST term joins at rsp_data.
+set read_zero [add_gate read_zero NOR2x1_ASAP7_75t_L [list A $opcode_n(60) B $address_1]]
+set read_id_n [add_gate read_id_n NAND2x2_ASAP7_75t_L [list A $register_packet B $read_zero]]
+set read_take [add_gate read_take NOR2x1_ASAP7_75t_L [list A $read_id_n B [find_net bist_result_valid]]]
 set response_pin [register_pin "u_cmd_decode/rsp_data\[8\]" D]
 set response_net [$response_pin getNet]
 $response_pin disconnect
-set response_next [add_gate response_8 OR2x2_ASAP7_75t_L [list A $response_net B $read_id]]
+set response_next [add_gate response_8 OR2x2_ASAP7_75t_L [list A $response_net B $read_take]]
 $response_pin connect $response_next
 lappend rerouted $response_net
 
-# Each new cell starts at the centre of the cells that drive it and of the start cells that it
-# drives. The cells were made inputs first, so a new driver has its place already.
-foreach inst $added {
+# The decode starts at the centre of its drivers, near the pin registers. The gates that feed
+# start cells start at the centre of their loads, and the BIST term beside rsp_data.
+proc centre {insts} {
   set xs {}
   set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+proc connected {inst direction} {
+  set found {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$direction eq "in" && ![$iterm isInputSignal]} continue
+    if {$direction eq "out" && ![$iterm isOutputSignal]} continue
     foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst eq $inst} continue
-      if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
-      if {[$iterm isOutputSignal] && $other_inst in $added} continue
-      lassign [$other_inst getLocation] x y
-      lappend xs $x
-      lappend ys $y
+      if {[$other getInst] eq $inst} continue
+      if {$direction eq "in" && [$other isOutputSignal]} {
+        lappend found [$other getInst]
+      }
+      if {$direction eq "out" && [$other isInputSignal]} {
+        lappend found [$other getInst]
+      }
     }
   }
-  set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-  set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  $inst setLocation $x $y
+  return $found
+}
+
+set at_loads {eco1_count_keep eco1_response_8 eco1_read_take}
+foreach inst $added {
+  if {[$inst getName] in $at_loads} continue
+  $inst setLocation {*}[centre [connected $inst in]]
+  $inst setPlacementStatus PLACED
+}
+foreach name $at_loads {
+  set inst [$block findInst $name]
+  $inst setLocation {*}[centre [connected $inst out]]
   $inst setPlacementStatus PLACED
 }
 

@@ -66,7 +66,13 @@ for net in block.getNets():
     swire = odb.dbSWire_create(net, "ROUTED")
     for shape, point in shapes:
         if shape.isVia():
-            odb.dbSBox_create(swire, shape.getTechVia() or shape.getVia(), point.getX(), point.getY(), "NONE")
+            # The path shape's point does not hold the via's place, so the via goes at the centre of
+            # its box, which is its origin for a via whose box is centred on it.
+            via = shape.getTechVia() or shape.getVia()
+            box = via.getBBox()
+            if box.xMin() + box.xMax() != 0 or box.yMin() + box.yMax() != 0:
+                sys.exit(f"hold_nets: FAIL via {via.getName()} of {net.getName()} is not centred on its origin")
+            odb.dbSBox_create(swire, via, (shape.xMin() + shape.xMax()) // 2, (shape.yMin() + shape.yMax()) // 2, "NONE")
         else:
             odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "NONE")
         count += 1

@@ -61,24 +61,14 @@ $(ECO1_DIR)/5_1_eco1_placed.odb $(ECO1_DIR)/eco1_nets.txt &: $(ECO1_DIR)/stamps/
 	@grep "^eco1: [0-9]" $(ECO1_DIR)/logs/eco.log
 	@test -f $(ECO1_DIR)/5_1_eco1_placed.odb
 
-$(eval $(call content_stamp,$(ECO1_DIR)/stamps/hold.md5,$(ECO1_DIR)/5_1_eco1_placed.odb $(ECO1_FLOW)/hold_nets.py))
-$(ECO1_DIR)/5_1_eco1_held.odb $(ECO1_DIR)/eco1_route.txt &: $(ECO1_DIR)/stamps/hold.md5
-	openroad -python -no_init -exit $(ECO1_FLOW)/hold_nets.py $(ECO1_DIR)/5_1_eco1_placed.odb $(ECO1_DIR)/eco1_nets.txt \
-	  $(ECO1_DIR)/5_1_eco1_held.odb $(ECO1_DIR)/eco1_route.txt > $(ECO1_DIR)/logs/hold_nets.log 2>&1 \
-	  || { tail -20 $(ECO1_DIR)/logs/hold_nets.log; exit 1; }
-	@grep "^hold_nets:" $(ECO1_DIR)/logs/hold_nets.log
-
-$(eval $(call content_stamp,$(ECO1_DIR)/stamps/route.md5,$(ECO1_DIR)/5_1_eco1_held.odb $(ECO1_FLOW)/held_def.tcl \
-  $(ECO1_FLOW)/route.tcl flow/common/libs.tcl $(TOP_FLOW)/settings.tcl $(TOP_VIEWS)/ibc_slice.lef))
-$(ECO1_DIR)/5_1_eco1_routed.def: $(ECO1_DIR)/stamps/route.md5
+$(eval $(call content_stamp,$(ECO1_DIR)/stamps/route.md5,$(ECO1_DIR)/5_1_eco1_placed.odb $(ECO1_DIR)/eco1_nets.txt \
+  $(addprefix $(ECO1_FLOW)/,route.sh hold_nets.py held_def.tcl route.tcl) flow/common/libs.tcl $(TOP_FLOW)/settings.tcl \
+  $(TOP_VIEWS)/ibc_slice.lef))
+$(ECO1_DIR)/5_1_eco1_routed.def $(ECO1_DIR)/eco1_route.txt &: $(ECO1_DIR)/stamps/route.md5
 	@echo "eco1: route"
-	ECO1_BUILD=$(ECO1_DIR) openroad -no_init -exit $(ECO1_FLOW)/held_def.tcl > $(ECO1_DIR)/logs/held_def.log 2>&1 \
-	  || { tail -20 $(ECO1_DIR)/logs/held_def.log; exit 1; }
 	@$(ECO1_STAGE_ENV) /usr/bin/time -f "route %e s" -a -o $(ECO1_DIR)/logs/times.txt \
-	  openroad -no_init -threads $(TOP_THREADS) -exit $(ECO1_FLOW)/route.tcl > $(ECO1_DIR)/logs/route.log 2>&1 \
-	  || (grep -v STA-1212 $(ECO1_DIR)/logs/route.log | tail -20; exit 1)
-	@grep "^eco1:" $(ECO1_DIR)/logs/route.log
-	@test -f $@
+	  $(ECO1_FLOW)/route.sh $(ECO1_DIR) $(TOP_THREADS)
+	@test -f $(ECO1_DIR)/5_1_eco1_routed.def
 
 $(eval $(call content_stamp,$(ECO1_DIR)/stamps/splice.md5,$(ECO1_DIR)/5_1_eco1_placed.odb $(ECO1_DIR)/5_1_eco1_routed.def \
   $(ECO1_DIR)/eco1_route.txt $(ECO1_FLOW)/splice.py))

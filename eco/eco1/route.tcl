@@ -15,7 +15,7 @@ read_def $eco_build/5_1_eco1_held.def
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_route -verbose
-detailed_route -output_drc $reports/eco1_drc.rpt -verbose 1
+detailed_route -output_drc $reports/eco1_drc.rpt -droute_end_iter 12 -verbose 1
 set markers 0
 set drc_file [open $reports/eco1_drc.rpt]
 foreach line [split [read $drc_file] \n] {

@@ -1,8 +1,8 @@
 """Every routed net but the touched ones becomes a special net whose shapes are its wires, so
 that the router routes the touched nets alone and moves no other wire. A net with wires on M1
 or V1 over a new cell would block that cell's pins, so it is routed again with the touched nets,
-as is each net of RELEASE.txt (the nets that an earlier round of the route could not pass); a
-clock net among them fails the script.
+as is each net of RELEASE.txt (the nets that an earlier round of the route could not pass). A
+clock net is routed again only from that list, with its non-default rule.
 
     openroad -python -no_init -exit hold_nets.py PLACED.odb TOUCHED.txt HELD.odb ROUTE.txt [RELEASE.txt]
 """
@@ -82,8 +82,8 @@ for net in block.getNets():
         else:
             crossing |= over_new_cell(shape.layer.getName(), shape)
     if crossing:
-        if net.getSigType() == "CLOCK":
-            sys.exit(f"hold_nets: FAIL clock net {net.getName()} would be routed again")
+        if net.getSigType() == "CLOCK" and net.getName() not in release:
+            sys.exit(f"hold_nets: FAIL clock net {net.getName()} crosses a new cell on M1 or V1")
         odb.dbWire_destroy(wire)
         released.append(net.getName())
         continue

@@ -401,6 +401,26 @@ name in this folder.
      - 0
      - 0
      - 3,910.0
+   * - E0
+     - top
+     - 57682ed to 849e0fa
+     - ECO 1 tried on an older routed top (T10's): frozen, equiv and structure pass unrouted; the plain incremental route reaches 0 markers in 51 min at 4 threads but changes 403 nets
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - E1
+     - top
+     - 922ee22 (release 1.2 rebuilt at f305da3)
+     - ECO 1 on release 1.2's top, byte for byte R8's: held route in two rounds, 32 nets; SIGNOFF FAIL (27 passed, routing and drc failed on 9 corner-spacing markers); flat timing met
+     - +25.7 at sign-off; flat +8.9
+     - 0
+     - +12.2 at sign-off; flat +4.5
+     - 0
+     - 9 (corner spacing)
+     - 3,911.3
 
 RTL freeze
 ----------

@@ -27,3 +27,17 @@ ibc_top,setup_slack_ns,0.026789
 ibc_top,synth_cells,16851
 ibc_top,timed_endpoints,34214
 ibc_top,wire_length_um,468660
+ibc_top_eco1,bench_bist_cycles,2583
+ibc_top_eco1,bench_block16_cycles,479
+ibc_top_eco1,cell_area_um2,3911.33
+ibc_top_eco1,core_area_um2,90043.7
+ibc_top_eco1,die_area_um2,91357.1
+ibc_top_eco1,excepted_endpoints,160
+ibc_top_eco1,exceptions,7
+ibc_top_eco1,hold_slack_ns,0.012193
+ibc_top_eco1,period_ns,0.943
+ibc_top_eco1,power_mw,218.491
+ibc_top_eco1,setup_slack_ns,0.025703
+ibc_top_eco1,synth_cells,16830
+ibc_top_eco1,timed_endpoints,34214
+ibc_top_eco1,wire_length_um,469332

@@ -22,7 +22,8 @@ Figures come from run R8, the release 1.2 run: one `make signoff` from a
 clean checkout of commit 08abd61, 7 threads (record `runs/R8.rst`, excerpts
 in `runs/R8/`). R8's slice is byte for byte that of runs R6 and R7, so its
 slice figures are theirs too. Where a figure changed since release 1.1,
-R2's is beside it. Commits after 08abd61 change records and documents only.
+R2's is beside it. The commits after 08abd61 leave release 1.2's build as it
+was: they add ECO 1 (`eco/`), its checks, records and documents.
 
 | target | specification | measured (R8) | R2, release 1.1 |
 |---|---|---|---|
@@ -46,6 +47,78 @@ R2's is beside it. Commits after 08abd61 change records and documents only.
 | clock insertion at SS | slice registers at most 320 ps from its pin; slice pins at most 210 ps from the top's port | 297.1 ps; 202.8 ps | 322.7 and 221.4 ps |
 | register clock spread at SS | slice 70, spine 90, both levels 110 ps | 101.2, 157.1, 167.5 ps (R6 and R7: 101.2, 120.3, 148.5 ps) | 137.0, 161.9, 189.5 ps |
 | slice port budgets, both sides of every split | met | met; thinnest +1.4 ps (top's side of `row_valid`, `u_slice_nw`) | slice side of `row_data` -1.5 ps |
+
+## Release 1.3 (ECO 1), not yet released
+
+Release 1.3 is release 1.2 plus ECO 1, a change to the spine alone: a
+`REG_WRITE` to `BLOCK_COUNT` sets it to 0, whatever its data, and `ID` reads
+0x1BC106 (`doc/interface.rst`, Registers, and Ordering and shared resources).
+The project's `rtl/`, `model/` and testbench stay release 1.2's, so `make`
+still rebuilds release 1.2 exactly. `eco/eco1/` holds the change as patches
+that `make eco1-src` applies to a copy in `build/eco1/src` (RTL, model,
+testbench), and the ECO as scripts of plain OpenROAD commands on release
+1.2's routed top, `build/top/6_final.odb` (`make eco1`):
+
+- `eco.tcl` adds eleven gates by name, each placed in free sites beside the
+  cells that it connects to with every start cell locked, and moves the reset
+  input of the AND gate in front of each of the 24 `block_count` registers to
+  the new reset-and-clear net. The clock tree's cells, the scan chains and
+  the slices are untouched, and nothing is repaired but what the change
+  needs (the long wires south to `block_count` and `rsp_data[8]` have sized
+  drivers). One clock leaf net's wire is routed again (below).
+- `route.sh` holds every other net as fixed special wiring, routes the
+  touched nets alone in a session read from DEF, and routes again with them
+  any held net on which the router leaves a marker. `splice.py` writes the
+  new wires into the ECO database path by path. The plain incremental route
+  stopped on untouched pins (DRT-1231) and, on an older top, changed 403 nets
+  (`runs/E0.rst`, `runs/E1.rst`).
+- `signoff/ibc_top_eco1.toml` includes the locked limits, freezes ports, pins,
+  pin order, outline, clock tree and placement against release 1.2's top, and
+  takes the resynthesised patched RTL (`make eco1-synth`) for `equiv`. Its
+  rows in `runs/signoff.csv` come from run E1; the other rows are R8's.
+
+**Status.** The release run of release 1.3 (one `make signoff` from a clean
+checkout, ECO included) has not been made. Run E1 (`runs/E1.rst`) rebuilt
+release 1.2 from a clean clone of f305da3 (both final databases byte for
+byte R8's) and ran `make eco1`, the sign-off command and the project's own
+checks on it, with the scripts of commit 922ee22. Its figures, with R8's
+beside:
+
+| item | E1, release 1.2 + ECO 1 | R8, release 1.2 |
+|---|---|---|
+| cells added, removed, resized, moved (sign-off's `frozen`) | 11, 0, 0, 0 | |
+| nets routed again (sign-off's `nets_rerouted`) | 32 of 27,336, 0.12% (30 touched, 2 named by a marker of the route's first round) | |
+| top setup at SS, sign-off | +25.7 ps | +26.8 ps |
+| top hold at FF, sign-off | +12.2 ps | +12.5 ps |
+| flat setup at SS, hold at FF and SS | +8.9, +4.5, +12.2 ps | +8.9, +4.5, +12.5 ps |
+| paths through the new cells | setup +175.9 ps at SS, hold +20.8 ps at FF | |
+| flat clock slew at TT | 18 pins over 60 ps (at most 83.1 ps) | the same |
+| register spread across levels, latest slice pin | 167.6 ps, 202.9 ps | 167.5 ps, 202.8 ps |
+| power (workload) | 218.49 mW (goal at most 218.70) | 218.48 mW |
+
+**ECO 1 is not signed off.** Sign-off of E1: SIGNOFF FAIL, 27 checks passed
+(`frozen`, `equiv`, `rtl`, `lvs`, `slack`, `electrical`, `levels` and the
+power goal among them); `routing` failed on 9 corner-spacing markers and
+`drc` on 7 at the same places, each between a wire of the ECO's route and
+a held wire beside it. The router does not hold its corner-spacing rule
+against the held special wiring; the fix (route the paired held nets again
+in the next round) has not been run. Both items are open in
+`signoff/pending`, with the release run itself.
+
+The project's own checks on E1's database: four-state simulation of the
+patched RTL, scan shift, BIST on the ECO netlist, the slices' budgets and
+the release 1.3 hand-off views pass. `make targets` fails on R8's four
+items, the spread across levels 0.1 ps wider; flat timing meets setup and
+hold in every mode and fails on the clock slew as R8 did (`runs/E1/`,
+routed picture `runs/pictures/E1_ibc_top_routed.png`). Sign-off's DRC on
+release 1.2's slice, which release 1.3 keeps, passed on seeds 5 to 15 as
+well; with R6's and R8's draws, 128 of its 195 windows have been drawn, and
+the 67 never drawn, most of them over the SRAMs, are named in
+`runs/E1/drc_windows_slice.txt` (`scripts/drc_windows.py --grid`). The
+top's extra draws wait for a signed-off ECO database. The patched bench
+passes its 12 runs on the ECO RTL and fails 8 of them on release 1.2's, and
+sign-off's mutants on the ECO configuration pass (`doc/verification.rst`,
+ECO 1).
 
 ## Release 1.2
 
@@ -193,7 +266,9 @@ From a clean checkout:
     make gds-top                   # the top to GDS
     make signoff                   # both, then sign-off, flat timing and every own check (about 3 hours on 8 threads)
     make flat-timing               # flat timing across both levels on the final databases
-    make handoff                   # hand-off views of ibc_top, after the two above
+    make eco1                      # ECO 1 on the routed top: patched copy, resynthesis, ECO database and GDS
+    make eco1-checks               # the project's own checks on the ECO's database
+    make handoff                   # hand-off views of release 1.3 (ECO 1); RELEASE=1.2 for release 1.2's
 
 `make checks` runs the project's checks on built databases. Each stage reruns
 only when the content of its inputs changes. `build/` is local and never

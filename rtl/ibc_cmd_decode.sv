@@ -80,7 +80,10 @@ module ibc_cmd_decode
   logic cmd_ready_seen;
   logic packet_valid;
 
-  assign cmd_ready = cmd_ready_reg & ~test_mode;
+  // rst_n is the pin register, low from the first edge that samples the
+  // reset, one edge before cmd_ready_reg clears. Gating with it keeps a
+  // beat from transferring at the second low edge.
+  assign cmd_ready = cmd_ready_reg & rst_n & ~test_mode;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -200,7 +203,7 @@ module ibc_cmd_decode
   logic                rsp_load;
   logic [RSP_BITS-1:0] rsp_next;
 
-  assign rsp_valid = rsp_valid_reg & ~test_mode;
+  assign rsp_valid = rsp_valid_reg & rst_n & ~test_mode;
   assign rsp_empty = ~rsp_valid_reg;
   assign rsp_load = packet_read | packet_undefined | bist_result_valid;
 

@@ -194,7 +194,9 @@ module ibc_job_ctrl
   // vector output register
   logic bv_valid_reg;
 
-  assign bv_valid = bv_valid_reg & ~test_mode;
+  // Held low with the pin register of the reset, so a vector owed when
+  // the reset arrives is not handed out at its second low edge.
+  assign bv_valid = bv_valid_reg & rst_n & ~test_mode;
   assign bv_empty = ~bv_valid_reg;
 
   always_ff @(posedge clk) begin

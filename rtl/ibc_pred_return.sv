@@ -61,7 +61,9 @@ module ibc_pred_return
   logic [ENTRY_BITS-1:0] load_entry;
 
   assign fifo_empty = fifo_count == '0;
-  assign pred_valid = pred_valid_reg & ~test_mode;
+  // Held low with the pin register of the reset, so a row of a block that
+  // the reset aborts is not handed out at its second low edge.
+  assign pred_valid = pred_valid_reg & rst_n & ~test_mode;
   assign row_taken = pred_valid & pred_ready;
   assign load_entry = fifo_empty ? {row_in_source, row_in_data} : fifo_head;
 

@@ -46,7 +46,9 @@ module ibc_rec_bcast
   logic rec_ready_seen;
   logic word_accepted;
 
-  assign rec_ready = rec_ready_reg & ~test_mode;
+  // Low from the cycle after the first low reset edge, one edge before
+  // rec_ready_reg clears, so no word transfers at the second low edge.
+  assign rec_ready = rec_ready_reg & rst_n & ~test_mode;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -507,6 +507,9 @@ module ibc_top
     if (test_mode) begin
       assert (!(pred_valid || bv_valid || rsp_valid || cmd_ready || rec_ready)) else $error("live handshake in test mode");
     end
+    if (!rst_pin) begin
+      assert (!(pred_valid || bv_valid || rsp_valid || cmd_ready || rec_ready)) else $error("live handshake in reset");
+    end
   end
 
 endmodule

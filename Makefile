@@ -150,7 +150,11 @@ ci-flow: $(SLICE_DIR)/3_3_place.odb
 	@for mode in func mbist shift; do \
 	  $(SLICE_ENV) CHECK_DB=$(SLICE_DIR)/3_3_place.odb MODE=$$mode openroad -no_init -threads $(THREADS) -exit \
 	    $(SLICE_FLOW)/ci_checks.tcl 2>&1 | tee $(SLICE_DIR)/logs/ci_$$mode.log | grep -E "^ci|Error" || true; \
-	  ! grep -E "STA-03(49|51|54|61|63|66)|^Error|ci: FAIL" $(SLICE_DIR)/logs/ci_$$mode.log; \
+	  if grep -qE "STA-03(49|51|54|61|63|66)|^Error|ci: FAIL" $(SLICE_DIR)/logs/ci_$$mode.log \
+	    || ! grep -qx "ci: pass $$mode" $(SLICE_DIR)/logs/ci_$$mode.log; then \
+	    grep -E "STA-03(49|51|54|61|63|66)|^Error|ci: FAIL" $(SLICE_DIR)/logs/ci_$$mode.log | head -20 || true; \
+	    echo "ci-flow: $$mode failed"; exit 1; \
+	  fi; \
 	done
 	$(SLICE_ENV) CHECK_DB=$(SLICE_DIR)/3_3_place.odb openroad -no_init -threads 1 -exit scripts/check_floorplan_slice.tcl
 

@@ -2,20 +2,20 @@
 # The views are read from the final databases in place and never rebuild them, so a missing
 # input fails: run the flow of both levels first (make final-top gds-top and the flat extraction).
 
-# Release 1.3 is ECO 1 on release 1.2's routed top, with the same slices. make handoff builds
-# its views from build/eco1 into build/handoff (make eco1 and eco1-flat-timing first), and
-# make handoff RELEASE=1.2 builds release 1.2's from build/top into build/handoff-1.2.
+# make handoff builds release 1.2.1's views from build/top into build/handoff. ECO 1 (release 1.3,
+# deferred) is made on release 1.2's top by the scripts of commit f459fd2; make handoff RELEASE=1.3
+# builds its views from build/eco1 into build/handoff-1.3 (make eco1 and eco1-flat-timing first).
 # make slice-budgets follows RELEASE in the same way.
-RELEASE ?= 1.3
-HANDOFF_RELEASES := 1.2 1.3
-HANDOFF_DIR_1.2 := build/handoff-1.2
-HANDOFF_DIR_1.3 := build/handoff
+RELEASE ?= 1.2.1
+HANDOFF_RELEASES := 1.2.1 1.3
+HANDOFF_DIR_1.2.1 := build/handoff
+HANDOFF_DIR_1.3 := build/handoff-1.3
 HANDOFF_DIR ?= $(HANDOFF_DIR_$(RELEASE))
 
 # ECO 1's folders are set in eco/eco1/eco.mk and checks.mk, which come after this file.
-HANDOFF_TOP_1.2 = $(TOP_DIR)
+HANDOFF_TOP_1.2.1 = $(TOP_DIR)
 HANDOFF_TOP_1.3 = $(ECO1_DIR)
-HANDOFF_FLAT_1.2 = $(FLAT_DIR)
+HANDOFF_FLAT_1.2.1 = $(FLAT_DIR)
 HANDOFF_FLAT_1.3 = $(ECO1_FLAT)
 HANDOFF_TOP = $(HANDOFF_TOP_$(RELEASE))
 HANDOFF_FLAT = $(HANDOFF_FLAT_$(RELEASE))

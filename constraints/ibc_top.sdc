@@ -31,7 +31,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Mode
-set slice_collar_select [get_pins u_slice_*/bist_sel]
+#
+# bist_sel is timed into the slices' pin registers in func and mbist, since it changes at the start and
+# end of every BIST run. Only the collar select registers behind them hold the SRAM input muxes, and
+# the slice's SDC and flat timing set those by mode.
 if {$mode eq "shift"} {
   # Scan shift: the chains are enabled and every clock gate is held open.
   set_case_analysis 1 [get_ports scan_en]
@@ -40,15 +43,6 @@ if {$mode eq "shift"} {
   # Capture paths of scan and the test gating of the outputs are not timed at speed.
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-}
-if {$mode eq "func"} {
-  # The collar select register behind this pin holds every SRAM on its functional inputs.
-  # It changes only while every SRAM has been idle for two cycles, so func and mbist time
-  # the two settings apart.
-  set_case_analysis 0 $slice_collar_select
-} elseif {$mode eq "mbist"} {
-  # BIST at full clock: every collar drives its SRAM from the March sequencer.
-  set_case_analysis 1 $slice_collar_select
 }
 
 # Boundary

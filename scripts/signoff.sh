@@ -2,8 +2,8 @@
 # make signoff: both levels to GDS from the committed files, the sign-off
 # command at each level (slice first, since the top's 'levels' check reads its
 # run), flat timing across both levels and the project's own checks on the
-# final databases, then the same for ECO 1 on the top's final database. Every
-# step runs even if one before it failed; the exit status is 1 if any failed.
+# final databases. Every step runs even if one before it failed; the exit
+# status is 1 if any failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -50,22 +50,10 @@ step targets make targets "${final_dbs[@]}" CHECK_SLICE_SPEF=build/slice/views/i
 step bist_netlist make bist-netlist
 
 # Hand-off views, the slices' budgets in the flat analysis, and the generated parts of the documents
-step handoff make handoff RELEASE=1.2
-step slice_budgets make slice-budgets RELEASE=1.2
+step handoff make handoff
+step slice_budgets make slice-budgets
 step test_note make test-note-tables "${final_dbs[@]}"
 step pin_table make pin-table
-
-# ECO 1 (release 1.3) on the top's final database, with the same slices
-step eco1_build make eco1 THREADS="$threads" TOP_THREADS="$threads"
-step eco1_signoff signoff run signoff/ibc_top_eco1.toml --record
-grep -E "^SIGNOFF" "$out/eco1_signoff.log" || true
-step eco1_flat_timing make eco1-flat-timing THREADS="$threads" TOP_THREADS="$threads"
-step eco1_xcheck make eco1-xcheck
-step eco1_scan_sim make eco1-scan-sim
-step eco1_targets make eco1-targets
-step eco1_bist_netlist make eco1-bist-netlist
-step eco1_slice_budgets make eco1-slice-budgets
-step eco1_handoff make eco1-handoff
 
 if [ ${#failed[@]} -eq 0 ]; then
   echo "signoff: every step passed"

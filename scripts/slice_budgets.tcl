@@ -199,6 +199,8 @@ foreach slice $slices {
 
 # One row for each pin group of each copy: the most spent outside, the least slack on each side
 # and the least flat slack through the pins
+# Only the static test controls may go untimed in func and mbist
+set static_controls {scan_en test_mode scan_in scan_out}
 set failures {}
 set table {}
 dict for {key bits} $rows {
@@ -206,6 +208,10 @@ dict for {key bits} $rows {
   set timed [lsearch -all -inline -not -regexp $bits {^(untimed|false)$}]
   if {![llength $timed]} {
     set note [expr {[lindex $bits 0] eq "false" ? "false path" : "not timed"}]
+    if {$group ni $static_controls} {
+      lappend failures [format "%s %s %s, %s" $slice $group $direction $note]
+      set note "FAIL $note"
+    }
     lappend table [list $slice $group $direction [budget $group $direction] - - - - [llength $bits] $note]
     continue
   }
@@ -296,7 +302,7 @@ if {[llength $failures]} {
   foreach failure $failures {
     puts "slice_budgets: FAIL $failure"
   }
-  puts "slice_budgets: FAIL $mode at $corner, [llength $failures] sides of a slice budget below zero (see $report)"
+  puts "slice_budgets: FAIL $mode at $corner, [llength $failures] pin groups below their budget or not timed (see $report)"
   exit 1
 }
 puts "slice_budgets: PASS $mode at $corner, both sides of every slice pin group within their budget ($report)"

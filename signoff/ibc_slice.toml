@@ -62,7 +62,7 @@ output_ns = [0.0, 0.650]
 [[timing.port]]
 name = "row_valid"
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.650]
+output_ns = [0.0, 0.720]
 
 [[timing.port]]
 name = "row_data*"
@@ -84,12 +84,12 @@ ports = []
 stage = "synthesis"
 reason = "synthesis puts the test enable of every inferred clock gate on test_mode"
 
-# Every load of return_last_q writes a block size less one (3, 7 or 15), so
-# its two low bits are always 1 once loaded; synthesis ties them to 1 and
-# removes the two flops.
+# Every load of return_last_q writes a block height less one (3, 7 or 15), so
+# bits 0 and 1 are 1 once loaded. Synthesis ties them to 1 and removes the two
+# flops. Bits 2 and 3 stay real state.
 [[retimed]]
-registers = ["u_search_ctrl.return_last_q*"]
-reason = "synthesis replaces the two low bits, which every load sets to 1, by a constant"
+registers = ["u_search_ctrl.return_last_q[0]", "u_search_ctrl.return_last_q[1]"]
+reason = "synthesis replaces bits 0 and 1, which every load sets to 1, by a constant"
 
 # Our own collar proof, seen to fail on a deliberate fault
 [[fault]]

@@ -152,7 +152,11 @@ ci-flow-top: $(TOP_DIR)/3_4_place.odb
 	@for mode in func mbist shift; do \
 	  $(TOP_ENV) CHECK_DB=3_4_place.odb MODE=$$mode openroad -no_init -threads $(TOP_THREADS) -exit \
 	    $(TOP_FLOW)/ci_checks.tcl 2>&1 | tee $(TOP_DIR)/logs/ci_$$mode.log | grep -E "^ci|Error" || true; \
-	  ! grep -E "STA-03(49|51|54|61|63|66)|^Error|ci: FAIL" $(TOP_DIR)/logs/ci_$$mode.log; \
+	  if grep -qE "STA-03(49|51|54|61|63|66)|^Error|ci: FAIL" $(TOP_DIR)/logs/ci_$$mode.log \
+	    || ! grep -qx "ci: pass $$mode" $(TOP_DIR)/logs/ci_$$mode.log; then \
+	    grep -E "STA-03(49|51|54|61|63|66)|^Error|ci: FAIL" $(TOP_DIR)/logs/ci_$$mode.log | head -20 || true; \
+	    echo "ci-flow: $$mode failed"; exit 1; \
+	  fi; \
 	done
 	TOP_BUILD=$(TOP_DIR) openroad -no_init -threads 1 -exit scripts/check_floorplan_top.tcl
 

@@ -158,9 +158,10 @@ responses and ``rst_n``, 425 ps for samples, 470 ps for rows, 510 ps into
 and 470 ps out of the pass-through, 3.0 ns for every port in scan shift.
 They count from the mean clock arrival at the block's port registers.
 
-The receiver of ``pred`` must take a whole block's rows without waiting for
-``rec_ready``. ``rec_ready`` stays low until the block ends, and the block
-ends only when its rows have been taken.
+The receivers of ``pred`` and ``bv`` must take a whole block's rows and its
+vector without waiting for ``rec_ready``. ``rec_ready`` stays low until the
+block ends, and the block ends only once all its rows and its vector have
+been taken.
 
 The pass-through is exactly two register stages with no enable and no
 reset. ``ref_out`` is forced to 0 while ``test_mode`` is high, and keeps

@@ -207,7 +207,9 @@ Block packets (``TM_BLOCK`` and ``BC_BLOCK``):
      - height in units minus 1 (4 bits, 1 to 16)
 
 Units of a rectangle that fall outside the map (column 48 and up) or outside
-a store (index 16 and up) are ignored.
+a store (index 16 and up) are ignored. The map's column limit does not apply
+to ``NON_IBC``, which takes every x_u from 0 to 63 and indexes the above
+store by x_u mod 16.
 
 ``CTU_START`` bit [0] (``row_start``) also clears the history.
 
@@ -333,13 +335,23 @@ stays low:
 
 So no command waits behind another inside the block.
 
+**Rates.** Outside a barrier ``rec_ready`` is high in every cycle, so a
+window word can transfer at every edge. After a packet that holds no work
+back (``NON_IBC``, ``CTU_START``, ``MAP_SET``, ``MAP_CLEAR``, ``REG_WRITE``)
+the next packet can transfer at the second edge after its own, and after a
+block with no words held, at the third edge after the block's last transfer.
+
 **Window words against searches.** An accepted block packet or
 ``BIST_START`` is a barrier for window words. A search sees exactly the words
 accepted at edges before the edge at which its packet was accepted. Words
 accepted at that edge or later are held and written, in order, after the
-block ends or after BIST ends. ``rec_ready`` falls at most two edges after
-the barrier packet is accepted, so at most two words are held, and it rises
-again when the block or BIST has ended.
+block ends or after BIST ends. ``rec_ready`` is low from the edge after the
+one at which the barrier packet is accepted, so at most the two words
+accepted at those two edges are held. A block ends when its last row and its
+vector have been transferred. ``rec_ready`` rises again once the block has
+ended, or once the BIST result is in the ``rsp`` register, whether or not it
+has been taken, and once the held words have entered the window write
+pipeline.
 
 **Availability map against words.** The map is changed only by ``MAP_SET``,
 ``MAP_CLEAR``, BIST and reset, in command order. A search uses the map as
@@ -373,36 +385,48 @@ write accepted before it has cleared the count before BIST starts.
 
 **BIST against commands and words.** ``BIST_START`` starts only when the
 broadcast pipeline and the ``pred``, ``bv`` and ``rsp`` output registers are
-empty. It overwrites every window SRAM and clears the availability map, so a
-search after BIST has no usable position until ``MAP_SET``. While BIST runs,
+empty. It overwrites every window SRAM, leaving every window sample 0, and
+clears the availability map, so a search after BIST has no usable position
+until ``MAP_SET``. BIST changes nothing else but ``BIST_RESULT``: the
+neighbor stores, the history, ``TM_DEFAULT`` and ``SCRATCH`` keep their
+values. While BIST runs,
 ``pred_valid``, ``bv_valid`` and ``rsp_valid`` are low and ``ref_out`` keeps
 passing ``ref_in``.
 
 **Outputs.** Each output holds its beat until it is taken, and its data
 keeps the last beat sent while valid is low (undefined before the first beat
 after reset). For one block, the
-order between its ``bv`` beat and its ``pred`` rows is free. Rows of one block
-are sent in order.
+order between its ``bv`` beat and its ``pred`` rows is free, and neither
+waits for the other to be taken. Rows of one block are sent in order.
 
-**The pred receiver must not wait for rec_ready.** ``rec_ready`` stays low
-until the block has ended, and the block ends only once all its rows have
-been taken. A receiver that waits to send words before taking the next row
-deadlocks.
+**The pred and bv receivers must not wait for rec_ready.** ``rec_ready``
+stays low until the block has ended, and the block ends only once all its
+rows and its vector have been taken. A receiver of either output that waits
+to send words before taking its next beat deadlocks.
 
 Reset
 -----
 
-``rst_n`` must be low for at least 8 consecutive cycles. Reset discards every
-packet and word in flight, including a beat transferred at the first edge at
-which ``rst_n`` is low, since readies fall one cycle later. It is registered
+``rst_n`` must be low for at least 8 consecutive cycles. It is registered
 at the north edge and reaches the slices through two more register stages.
+From the cycle after the first edge at which ``rst_n`` is low, ``cmd_ready``,
+``rec_ready`` and every output valid are low, so a beat can still transfer at
+that first low edge but at none after it.
+
+Reset discards every packet in flight, including one transferred at the
+first low edge. Of the window words, the one accepted at the first low edge
+and the one accepted at the edge before it are lost, and every word accepted
+earlier is written. A word held behind a block or BIST is lost unless that
+block or BIST ended at least 3 edges before the first low edge. For this
+count a block ends at the edge at which it is counted, and BIST at the edge
+at which ``rsp_valid`` rises with its result.
+
 Reset returns every control register, the availability map (all units
 free), the neighbor stores, the history and the configuration registers to
 their reset values, and empties every pipeline and output register. It does
-not clear the window SRAMs or ``ref_out``'s two stages. While ``rst_n`` is low
-and until the pipeline has cleared, ``cmd_ready`` and ``rec_ready`` are low
-and every output valid is low. A transfer can be made in the first cycle in
-which a ready is high.
+not clear the window SRAMs or ``ref_out``'s two stages. Both readies rise at
+the fifth edge at which ``rst_n`` is high, so the first transfer can be made
+at the sixth.
 
 Test
 ----

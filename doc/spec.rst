@@ -115,7 +115,9 @@ cycle, 10 x 256 = 2,560 cycles. Each collar compares its read register with
 the expected background and keeps a sticky fail bit. The result is written to
 ``BIST_RESULT`` and sent on ``rsp`` within 3,000 cycles of the packet's
 acceptance. BIST starts only when the broadcast pipeline and the three output
-registers are empty; in an idle design that is at once.
+registers are empty; in an idle design that is at once. The last element
+writes zeros, so every window sample is 0 after BIST. BIST changes nothing
+but the SRAMs, the availability map and ``BIST_RESULT``.
 
 Slice ports
 -----------

@@ -16,6 +16,18 @@ SRAM is accessed once 16 cycles have passed since the last transfer, twice
 the reset length in which the specification has every pipeline clear. A
 watchdog ends a run that hangs.
 
+Readies and output valids are judged from the cycle after the first edge at
+which ``rst_n`` is low. A beat may still transfer at that first edge and is
+discarded (interface document, Reset), but none may transfer at the second,
+although the registers behind the pin register of ``rst_n`` clear only there.
+At both edges of every reset the bench holds ``cmd_valid`` and ``rec_valid``
+high, and its receivers take nothing at the first edge and everything at the
+second. Any packet, word, row, vector or response that transfers at the
+second edge fails the run (for example "row ... handed out at the second low
+edge of a reset"), so every reset of every run is judged, whatever its length
+and phase. The ``reset`` run also fails if none of its resets met a waiting
+row, vector and response.
+
 The SRAMs are simulated by our own model of the kit's macro
 (``tests/fakeram_256x128.v``), which writes plainly where the kit's model ORs
 the new word into the old one. Its package ``ibc_sram_sim`` lets the bench
@@ -45,8 +57,11 @@ Runs
      - random back-pressure on ``pred``, ``bv`` and ``rsp``
    * - ``reset`` (two seeds)
      - reset at 8 cycles in a search, a row return, BIST and a word burst,
-       from a random start, with an access in the first cycle after; the map
-       after a reset that followed a map write over every unit
+       from a random start, with an access in the first cycle after; resets
+       from idle in four cycles after a ``cmd_ready`` pulse, in four phases of
+       a stream of register writes, and with rows, a vector and a response
+       waiting; the map after a reset that followed a map write over every
+       unit
    * - ``regs``
      - register reads and writes, read-only and unmapped addresses,
        undefined opcodes
@@ -221,6 +236,20 @@ We showed that the new runs fail on a wrong expectation: with
 ``bist_fail``, ``bist_fail_each``, ``bist_fail_pairs`` and
 ``bist_fail_reset`` each end in BENCH FAIL at their first BIST
 (for example "rsp: got a0030001, expected a0020001").
+
+The reset entry check was run on release 1.2's RTL, in which the five
+handshake outputs came straight from registers that clear at the second low
+edge, and on the current RTL, which gates them with the pin register of
+``rst_n``. On release 1.2's RTL 11 of the 12 runs fail. The ``reset`` runs
+fail at 27 (seed 1) and 26 (seed 3) of their 30 resets, counted with the
+error limit raised, since a run stops at its tenth error. Only the resets in
+a search and in BIST pass there, because the block or BIST keeps both readies
+low and no beat is due. The other runs fail at their first reset, where the
+random start had left ``rec_ready`` high, and ``bist_fail`` also at the reset
+after its failing BIST. ``stalls`` with seed 2 passes, because its random
+start left nothing high. On the current RTL all 12 runs pass at both levels
+(``--only lock,design,bench``), and so does the ECO 1 bench on its patched
+copy.
 
 Surviving mutants
 -----------------

@@ -9,9 +9,10 @@ module ibc_tb;
   import ibc_traffic_pkg::*;
 
   localparam int RESET_CYCLES = 8;
-  // rst_n is registered at its pin, so the registers behind it are cleared at
-  // the second edge of a reset. Outputs are judged once two edges have passed.
-  localparam int RESET_GRACE = 2;
+  // rst_n is registered at its pin, and the registers behind it clear only at
+  // the second low edge, but a beat may transfer only at the first. Readies
+  // and valids are judged from the cycle after the first low edge.
+  localparam int RESET_GRACE = 1;
   localparam int BIST_LIMIT = 3000;
   localparam int MARCH_CYCLES = 2560;
   localparam int PROGRESS_LIMIT = 6000;
@@ -155,6 +156,9 @@ module ibc_tb;
   int commands_taken = 0;
   int responses_taken = 0;
   int resets_applied = 0;
+  int resets_row_due = 0;
+  int resets_vector_due = 0;
+  int resets_response_due = 0;
   int last_progress = 0;
 
   // SRAM faults planted through the memory model, and its access counts
@@ -265,7 +269,7 @@ module ibc_tb;
       return;
     if (!rst_n) begin
       if (reset_cycles >= RESET_GRACE && any_high)
-        fail($sformatf("ready or valid high after %0d reset cycles: cmd_ready %b rec_ready %b pred %b bv %b rsp %b",
+        fail($sformatf("ready or valid high in reset cycle %0d: cmd_ready %b rec_ready %b pred %b bv %b rsp %b",
                        reset_cycles, cmd_ready, rec_ready, pred_valid, bv_valid, rsp_valid));
       return;
     end
@@ -527,6 +531,43 @@ module ibc_tb;
     return 1;
   endfunction
 
+  // The two edges that enter a reset. Both senders offer, the beat they held
+  // or a new one, and the receivers take nothing at the first low edge and
+  // everything at the second. Only a beat at the first low edge may transfer,
+  // so a ready or valid that a design drops one edge late moves a beat at the
+  // second, which fails here.
+  function automatic void drive_reset_entry();
+    cmd_valid = 1'b1;
+    rec_valid = 1'b1;
+    pred_ready = reset_cycles == 2;
+    bv_ready = reset_cycles == 2;
+    rsp_ready = reset_cycles == 2;
+    if (test_mode)
+      return;
+
+    // what waits at the first low edge, once a reset has set a known state
+    if (reset_cycles == 1) begin
+      if (resets_applied == 1)
+        return;
+      resets_row_due += pred_valid;
+      resets_vector_due += bv_valid;
+      resets_response_due += rsp_valid;
+      return;
+    end
+
+    // transfers at the second low edge
+    if (cmd_ready)
+      fail($sformatf("packet %h transferred at the second low edge of a reset", cmd_data));
+    if (rec_ready)
+      fail($sformatf("window word %h transferred at the second low edge of a reset", rec_data[129:0]));
+    if (pred_valid)
+      fail($sformatf("row %h handed out at the second low edge of a reset", pred_data));
+    if (bv_valid)
+      fail($sformatf("vector %h handed out at the second low edge of a reset", bv_data));
+    if (rsp_valid)
+      fail($sformatf("response %h handed out at the second low edge of a reset", rsp_data));
+  endfunction
+
   function automatic void drive_and_account();
     logic [543:0] wide;
     bit cmd_take;
@@ -538,8 +579,13 @@ module ibc_tb;
     logic valid[3];
     logic ready[3];
 
-    // Before the first reset, in reset and in test mode every input is random
+    // Before the first reset, in reset and in test mode every input is random,
+    // but for the two edges that enter a reset
     wide = traffic.random_wide();
+    if (!rst_n && reset_cycles <= 2) begin
+      drive_reset_entry();
+      return;
+    end
     if (!reset_seen || !rst_n || test_mode) begin
       cmd_valid = test_mode || wide[300];
       cmd_data = wide[63:0];
@@ -959,6 +1005,41 @@ module ibc_tb;
     reset_with_access();
     check_reset_state();
 
+    // from idle, in each of four cycles after a cmd_ready pulse, so that the
+    // first low edge of one of the resets meets the next pulse
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_until_idle();
+      while (!cmd_ready)
+        tick();
+      tick(phase);
+      reset_with_access();
+    end
+    check_reset_state();
+
+    // in a stream of register writes and words, in four phases of it
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_until_idle();
+      for (int index = 0; index < 8; index++)
+        traffic.send(traffic.write_packet(REG_SCRATCH, 24'(traffic.random_word())));
+      traffic.send_area(0, 16, 191, 17);
+      tick(6 + phase);
+      reset_with_access();
+    end
+    check_reset_state();
+
+    // with rows and the vector waiting for stalled receivers
+    busy_state();
+    stall_percent[PRED] = 100;
+    stall_percent[BV] = 100;
+    traffic.send(traffic.tm_packet(8, 8, 14, 2, -40, -8));
+    wait_commands_taken();
+    while (!(pred_valid && bv_valid))
+      tick();
+    reset_with_access();
+    stall_percent[PRED] = 0;
+    stall_percent[BV] = 0;
+    check_reset_state();
+
     // with a response waiting for a stalled receiver
     busy_state();
     stall_percent[RSP] = 100;
@@ -971,6 +1052,11 @@ module ibc_tb;
     // the map after a reset, behind a last map write that covered every unit
     for (int unit_row = 1; unit_row < UNIT_ROWS - 1; unit_row++)
       stale_map_row(unit_row, 0);
+
+    $display("reset entry: %0d resets, a row waiting at %0d, a vector at %0d, a response at %0d",
+             resets_applied, resets_row_due, resets_vector_due, resets_response_due);
+    if (resets_row_due == 0 || resets_vector_due == 0 || resets_response_due == 0)
+      fail("bench fault: no reset met a waiting row, vector or response");
   endtask
 
   // Configuration registers and undefined opcodes

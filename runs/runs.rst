@@ -421,6 +421,16 @@ name in this folder.
      - 0
      - 9 (corner spacing)
      - 3,911.3
+   * - R9 (slice)
+     - slice
+     - ce4b644
+     - make signoff at 7 threads, stopped in the top's global route: the slice differs from R8's from detailed placement on, SIGNOFF FAIL (28 passed, slack: one scan path)
+     -
+     -
+     - -1.2 at FF (sign-off)
+     - 0
+     - 0
+     -
 
 RTL freeze
 ----------

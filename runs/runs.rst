@@ -431,6 +431,26 @@ name in this folder.
      - 0
      - 0
      -
+   * - R10 (slice)
+     - slice
+     - ce4b644
+     - one make signoff, 8 threads: SIGNOFF PASS (29 checks); 6_final.odb byte for byte R8's
+     - +11.8 at sign-off
+     - 0
+     - +7.5 at sign-off
+     - 0
+     - 0
+     - 6,671.1
+   * - R10 (top)
+     - top
+     - ce4b644
+     - the same run (release 1.2.1): SIGNOFF PASS (30 checks); power 218.52 mW; flat timing met, its clock slew check failed (20 spine pins); slice budgets passed with bist_sel timed; targets failed (five items, slice clk pin 210.5 ps among them)
+     - +18.6 at sign-off; flat +11.2
+     - 0
+     - +10.2 at sign-off; flat +6.6
+     - 0
+     - 0
+     - 3,885.1
 
 RTL freeze
 ----------

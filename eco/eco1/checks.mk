@@ -1,4 +1,4 @@
-# The project's own checks on ECO 1's final database, as make signoff runs them on release 1.2's.
+# The project's own checks on ECO 1's final database, the same as make signoff runs on the top's.
 # Included at the end of eco/eco1/eco.mk. Like checks.mk, they read the ECO's files in place and
 # never rebuild them, so a missing file fails: run make eco1 first. The slices are release 1.2's
 # (FLAT_SLICE_DB and TOP_VIEWS). collar-proof and scan-in-proof look at the slice alone, which the

@@ -1,8 +1,8 @@
-# ECO 1 (release 1.3): a write to BLOCK_COUNT clears it, and ID reads 0x1BC106.
-# Included by the Makefile after the top's rules. The project's own RTL, model and
-# testbench stay those of release 1.2; make applies the patches in this folder to a
-# copy of them in the build folder, synthesises that copy as the top is synthesised
-# (for the equivalence check), and runs the ECO script on release 1.2's routed top.
+# ECO 1 (release 1.3, deferred): a write to BLOCK_COUNT clears it, and ID reads 0x1BC106.
+# Included by the Makefile after the top's rules. make applies the patches in this folder
+# to a copy of rtl/, model/ and the testbench in the build folder, and synthesises that copy
+# as the top is synthesised (for the equivalence check). The ECO script names cells and nets
+# of release 1.2's routed top (commit f459fd2), and make signoff does not run it.
 #
 #   make eco1-src     the patched copy of rtl/, model/, tb/ and tests/
 #   make eco1-synth   the patched RTL synthesised as the top is

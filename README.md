@@ -9,7 +9,7 @@ the prediction one 16-sample row a cycle. It is four hardened slices
 (`ibc_slice`, each with four 256x128 SRAMs and six SAD columns) around a
 spine (`ibc_top`), in ASAP7 at 1.06 GHz, with memory BIST and scan.
 
-![Top level after routing, release run R8](runs/pictures/R8_ibc_top_routed.png)
+![Top level after routing, release run R10](runs/pictures/R10_ibc_top_routed.png)
 
 The specification is in `doc/spec.rst` and the ports, packets and registers
 in `doc/interface.rst`. The review of the plan is `doc/design_review.rst`,
@@ -18,107 +18,113 @@ the verification record `doc/verification.rst`, the test note
 
 ## Targets and results
 
-Figures come from run R8, the release 1.2 run: one `make signoff` from a
-clean checkout of commit 08abd61, 7 threads (record `runs/R8.rst`, excerpts
-in `runs/R8/`). R8's slice is byte for byte that of runs R6 and R7, so its
-slice figures are theirs too. Where a figure changed since release 1.1,
-R2's is beside it. The commits after 08abd61 leave release 1.2's build as it
-was: they add ECO 1 (`eco/`), its checks, records and documents.
+Figures come from run R10, the release 1.2.1 run: one `make signoff` from a
+clean checkout of commit ce4b644, 8 threads (record `runs/R10.rst`,
+excerpts in `runs/R10/`). R10's slice is byte for byte release 1.2's (run
+R8), so its slice figures are R8's. R8's top figures are beside them. The
+commits after ce4b644 change records and documents only.
 
-| target | specification | measured (R8) | R2, release 1.1 |
+| target | specification | measured (R10) | R8, release 1.2 |
 |---|---|---|---|
-| clock, SS 0.63 V 100 C, 943 ps | setup met | slice +11.8 ps, top +26.8 ps (sign-off); flat across both levels +8.9 ps | slice +4.2, top +20.2, flat +7.7 ps |
-| hold at FF (and SS) | met in every mode | slice +7.5 ps, top +12.5 ps (sign-off); flat +4.5 ps at FF, +12.5 ps at SS | slice +7.2, top +3.7, flat +3.7 and +15.3 ps |
-| scan shift hold across slice boundaries at FF | met | flat, shift: +4.5 ps (register to register), +25.0 ps across slices | +3.7, +16.6 ps |
+| clock, SS 0.63 V 100 C, 943 ps | setup met | slice +11.8 ps, top +18.6 ps (sign-off); flat across both levels +11.2 ps | top +26.8, flat +8.9 ps |
+| hold at FF (and SS) | met in every mode | slice +7.5 ps, top +10.2 ps (sign-off); flat +6.6 ps at FF, +9.6 ps at SS | top +12.5, flat +4.5 and +12.5 ps |
+| scan shift hold across slice boundaries at FF | met | flat, shift: +6.6 ps (register to register), +34.4 ps across slices | +4.5, +25.0 ps |
 | 16x16 template block | at most 480 cycles | 479 (bench `test=workload`) | same |
 | BIST result | within 3,000 cycles | 2,583, on RTL and on the final netlists of both levels | same |
-| cells | about 26,000 a slice, 14,000 top | 47,017 a slice synthesized, 49,509 placed; top 16,851 synthesized, 25,507 placed | 52,213 and 28,324 placed |
-| cell area | | slice 6,671.1 um2, top 3,910.0 um2 | 6,957.6 and 4,212.0 um2 |
-| slice utilization | 53% | floorplan sized at 53%; routed 56.0% (`make targets`) | 58.4% |
+| cells | about 26,000 a slice, 14,000 top | 47,017 a slice synthesized, 49,509 placed; top 16,480 synthesized, 25,084 placed | top 16,851 and 25,507 |
+| cell area | | slice 6,671.1 um2, top 3,885.1 um2 | top 3,910.0 um2 |
+| slice utilization | 53% | floorplan sized at 53%; routed 56.0% (`make targets`) | same |
 | outline | about 1.3 : 1 | 346.7 x 263.5 um, 1.316; 91,357 um2 (goal at most 92,500); slice 17,819 um2 (goal at most 18,000) | same |
 | channels between slices | at most 12 um | 10.78 um | same |
-| SLVT share | at most 28% of cells | slice 15.3%, top 14.2%, all levels 15.1% | 17.3%, 12.9%, 16.8% |
+| SLVT share | at most 28% of cells | slice 15.3%, top 15.1%, all levels 15.2% | top 14.2%, all 15.1% |
 | scan chains | at most 500 flops | slice 20 chains of 296 to 305; spine 16 chains of 293 to 352, three of them the pass-through's own | same |
-| clock slew at TT | at most 60 ps | sign-off, register clock pins: slice 51.0 ps, top 31.3 ps; flat, every tree pin: 18 pins over 60 ps, 14 in the spine (at most 83.1 ps) and 2 each in `u_slice_nw` and `u_slice_ne` (77.6 and 65.0 ps) | slice 53.1 ps, top 33.9 ps; flat 179 pins over |
-| static IR drop | 1.0% slice, 1.5% top, of 2.5% | slice 0.21%, top 1.09% | slice 0.16% |
-| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: 105 of the slice's 195 over five draws, 345 of the top's 945 over three) | clean |
-| power (workload) | below release 1.1 (goal) | slice 51.32 mW, top 218.48 mW with the slices | 51.39 and 219.06 mW |
-| hold buffers | slice at most 2,000, top at most 1,500 | slice 1,408, top 1,908 | 4,018 and 4,655 |
-| clock insertion at SS | slice registers at most 320 ps from its pin; slice pins at most 210 ps from the top's port | 297.1 ps; 202.8 ps | 322.7 and 221.4 ps |
-| register clock spread at SS | slice 70, spine 90, both levels 110 ps | 101.2, 157.1, 167.5 ps (R6 and R7: 101.2, 120.3, 148.5 ps) | 137.0, 161.9, 189.5 ps |
-| slice port budgets, both sides of every split | met | met; thinnest +1.4 ps (top's side of `row_valid`, `u_slice_nw`) | slice side of `row_data` -1.5 ps |
+| clock slew at TT | at most 60 ps | sign-off, register clock pins: slice 51.0 ps, top 28.6 ps; flat, every tree pin: 20 spine pins over 60 ps (at most 81.5 ps), none in the slices | top 31.3 ps; flat 18 pins over, 4 of them in two slices |
+| static IR drop | 1.0% slice, 1.5% top, of 2.5% | slice 0.21%, top 1.02% | top 1.09% |
+| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: 189 of the top's 945 in R10's own draw) | clean |
+| power (workload) | below release 1.1 (goal) | slice 51.32 mW, top 218.52 mW with the slices (goal at most 219.05) | top 218.48 mW |
+| hold buffers | slice at most 2,000, top at most 1,500 | slice 1,408, top 1,912 | top 1,908 |
+| clock insertion at SS | slice registers at most 320 ps from its pin; slice pins at most 210 ps from the top's port | 297.1 ps; 210.5 ps (`u_slice_nw`) | 297.1 ps; 202.8 ps |
+| register clock spread at SS | slice 70, spine 90, both levels 110 ps | 101.2, 112.8, 157.7 ps | 101.2, 157.1, 167.5 ps |
+| slice port budgets, both sides of every split | met, every input timed but the test controls | met; thinnest +12.2 ps (slice's side of `pick_data`, `u_slice_ne`); `bist_sel` +183.8 ps on the top's side | `bist_sel` not timed; thinnest +1.4 ps |
 
-## Release 1.3 (ECO 1), not yet released
+## Release 1.2.1
 
-Release 1.3 is release 1.2 plus ECO 1, a change to the spine alone: a
-`REG_WRITE` to `BLOCK_COUNT` sets it to 0, whatever its data, and `ID` reads
-0x1BC106 (`doc/interface.rst`, Registers, and Ordering and shared resources).
-The project's `rtl/`, `model/` and testbench stay release 1.2's, so `make`
-still rebuilds release 1.2 exactly. `eco/eco1/` holds the change as patches
-that `make eco1-src` applies to a copy in `build/eco1/src` (RTL, model,
-testbench), and the ECO as scripts of plain OpenROAD commands on release
-1.2's routed top, `build/top/6_final.odb` (`make eco1`):
+Release 1.2.1 is release 1.2 with the following changes. The slices are
+unchanged, and the top was laid out once from all of them.
 
-- `eco.tcl` adds eleven gates by name, each placed in free sites beside the
-  cells that it connects to with every start cell locked, and moves the reset
-  input of the AND gate in front of each of the 24 `block_count` registers to
-  the new reset-and-clear net. The clock tree's cells, the scan chains and
-  the slices are untouched, and nothing is repaired but what the change
-  needs (the long wires south to `block_count` and `rsp_data[8]` have sized
-  drivers). One clock leaf net's wire is routed again (below).
-- `route.sh` holds every other net as fixed special wiring, routes the
-  touched nets alone in a session read from DEF, and routes again with them
-  any held net on which the router leaves a marker. `splice.py` writes the
-  new wires into the ECO database path by path. The plain incremental route
-  stopped on untouched pins (DRT-1231) and, on an older top, changed 403 nets
-  (`runs/E0.rst`, `runs/E1.rst`).
-- `signoff/ibc_top_eco1.toml` includes the locked limits, freezes ports, pins,
-  pin order, outline, clock tree and placement against release 1.2's top, and
-  takes the resynthesised patched RTL (`make eco1-synth`) for `equiv`. Its
-  rows in `runs/signoff.csv` come from run E1; the other rows are R8's.
+- Reset entry. `cmd_ready`, `rec_ready`, `pred_valid`, `bv_valid` and
+  `rsp_valid` had stayed high in the cycle after the first edge that samples
+  `rst_n` low, so a word, a packet, a row or a vector could transfer at the
+  second low edge. They are now gated with the pin register of `rst_n`, as
+  `test_mode` gates them. The bench judges every ready and valid from the
+  cycle after the first low edge and offers traffic into the second one at
+  every reset. It fails 11 of its 12 runs on release 1.2's RTL and passes
+  all of them on this one (`doc/verification.rst`).
+- `bist_sel` into the slices is timed at full clock in func and mbist at the
+  top and in flat timing. Only the collar select registers inside the slices
+  are held by case analysis. It meets with 183.8 ps or more on the top's side
+  and 163.1 ps on the slice's.
+- The slices' budget check fails on a pin group that is not timed, unless it
+  is a static test control (`scan_en`, `test_mode`, the scan ports). Run with
+  release 1.2's top SDC it fails on `bist_sel` in each copy.
+- CI's constraint check of the placed slice and top fails on any of its
+  three modes. Before, only the shift pass decided.
+- The slice's sign-off lists only bits 0 and 1 of `return_last_q` as
+  retimed, and gives `row_valid` 720 ps outside the slice, as the
+  specification does.
+- The interface document states which words a reset loses, when the
+  readies rise after reset, the rates, the barrier's edge, the receivers
+  that must not wait for `rec_ready`, and what BIST leaves.
 
-**Status.** The release run of release 1.3 (one `make signoff` from a clean
-checkout, ECO included) has not been made. Run E1 (`runs/E1.rst`) rebuilt
-release 1.2 from a clean clone of f305da3 (both final databases byte for
-byte R8's) and ran `make eco1`, the sign-off command and the project's own
-checks on it, with the scripts of commit 922ee22. Its figures, with R8's
-beside:
+**Both levels are signed off by run R10.** Verdicts:
 
-| item | E1, release 1.2 + ECO 1 | R8, release 1.2 |
-|---|---|---|
-| cells added, removed, resized, moved (sign-off's `frozen`) | 11, 0, 0, 0 | |
-| nets routed again (sign-off's `nets_rerouted`) | 32 of 27,336, 0.12% (30 touched, 2 named by a marker of the route's first round) | |
-| top setup at SS, sign-off | +25.7 ps | +26.8 ps |
-| top hold at FF, sign-off | +12.2 ps | +12.5 ps |
-| flat setup at SS, hold at FF and SS | +8.9, +4.5, +12.2 ps | +8.9, +4.5, +12.5 ps |
-| paths through the new cells | setup +175.9 ps at SS, hold +20.8 ps at FF | |
-| flat clock slew at TT | 18 pins over 60 ps (at most 83.1 ps) | the same |
-| register spread across levels, latest slice pin | 167.6 ps, 202.9 ps | 167.5 ps, 202.8 ps |
-| power (workload) | 218.49 mW (goal at most 218.70) | 218.48 mW |
+- `ibc_slice`: SIGNOFF PASS (29 checks passed).
+- `ibc_top`: SIGNOFF PASS (30 checks passed, `levels` and the power goal
+  among them).
+- Flat timing across both levels: setup and hold met in func, mbist and
+  shift at SS and FF.
+- The project's own checks that pass: four-state simulation, scan shift
+  through every chain of both levels, collar proof, scan-input proof, BIST
+  on both final netlists, hand-off views, the slices' budgets, test note and
+  pin table.
 
-**ECO 1 is not signed off.** Sign-off of E1: SIGNOFF FAIL, 27 checks passed
-(`frozen`, `equiv`, `rtl`, `lvs`, `slack`, `electrical`, `levels` and the
-power goal among them); `routing` failed on 9 corner-spacing markers and
-`drc` on 7 at the same places, each between a wire of the ECO's route and
-a held wire beside it. The router does not hold its corner-spacing rule
-against the held special wiring; the fix (route the paired held nets again
-in the next round) has not been run. Both items are open in
-`signoff/pending`, with the release run itself.
+Two of the project's own checks fail in R10, as in R8, and are listed in
+`signoff/pending`:
 
-The project's own checks on E1's database: four-state simulation of the
-patched RTL, scan shift, BIST on the ECO netlist, the slices' budgets and
-the release 1.3 hand-off views pass. `make targets` fails on R8's four
-items, the spread across levels 0.1 ps wider; flat timing meets setup and
-hold in every mode and fails on the clock slew as R8 did (`runs/E1/`,
-routed picture `runs/pictures/E1_ibc_top_routed.png`). Sign-off's DRC on
-release 1.2's slice, which release 1.3 keeps, passed on seeds 5 to 15 as
-well; with R6's and R8's draws, 128 of its 195 windows have been drawn, and
-the 67 never drawn, most of them over the SRAMs, are named in
-`runs/E1/drc_windows_slice.txt` (`scripts/drc_windows.py --grid`). The
-top's extra draws wait for a signed-off ECO database. The patched bench
-passes its 12 runs on the ECO RTL and fails 8 of them on release 1.2's, and
-sign-off's mutants on the ECO configuration pass (`doc/verification.rst`,
-ECO 1).
+- `make targets`, on five items: the top's hold buffers (1,912 against at
+  most 1,500), the register spreads at SS (101.2, 112.8 and 157.7 ps against
+  70, 90 and 110 ps), and, new in R10, the latest slice `clk` pin at 210.5
+  ps from the top's port, 0.5 ps over its 210 ps. The top's tree drives
+  `u_slice_nw/clk` from `u_rec_bcast/delaybuf_12_clk` behind
+  `clkbuf_leaf_2_clk`.
+- The clock-slew part of `make flat-timing`: 20 spine pins over 60 ps at TT
+  (at most 81.5 ps), on `u_pred_return`'s entry clocks, two `job_clk`
+  buffers of `u_job_ctrl` and five leaf buffers.
+
+Run R9, the same commit at 7 threads, was stopped: at 7 threads the slice
+came out different from R8's from detailed placement on, and missed hold
+by 1.2 ps at FF on one scan path (`runs/R9.rst`). At 8 threads the slice is
+R8's byte for byte. CI passed 12 of 12 on f261f08 in a fresh clone with an
+empty HOME (1,047 s).
+
+## ECO 1 (release 1.3), deferred
+
+ECO 1 makes a `REG_WRITE` to `BLOCK_COUNT` set it to 0 and has `ID` read
+0x1BC106 (`doc/interface.rst`, Registers). It is deferred and is not part
+of `make signoff`. `eco/eco1/` keeps its RTL, model and testbench patches,
+which `make eco1-src` applies to a copy in `build/eco1/src`, and CI runs the
+ECO configuration's lock, design and bench on that copy. Its layout scripts
+(`make eco1`: eleven gates placed by name on the routed top, the touched nets
+routed against the others held, `signoff/ibc_top_eco1.toml` with its
+`[frozen]` table) run on release 1.2's top with the scripts of commit
+f459fd2. They were not run on release 1.2.1's top, whose cells and nets
+have other names.
+
+ECO 1 is not signed off. Run E1 (`runs/E1.rst`) made it on release 1.2's
+top: SIGNOFF FAIL with 27 checks passed, 11 cells added and 32 nets routed
+again; `routing` and `drc` failed on 9 corner-spacing markers between new
+wires and held ones, whose fix has not been run. These items stay open in
+`signoff/pending`.
 
 ## Release 1.2
 
@@ -145,8 +151,8 @@ the corrected fault script), started before R8, 12:45 to
 layouts are byte for byte R6's. Release run R6 (c662cf9) had signed off the
 top only in a second sign-off, after our fault script failed in the run.
 
-Two of the project's own checks fail in R8, and are listed below and in
-`signoff/pending`: `make targets` (the top's hold buffers and the register
+Two of the project's own checks fail in R8, and are listed below:
+`make targets` (the top's hold buffers and the register
 spreads) and the clock-slew part of `make flat-timing`.
 
 What changed since release 1.1:
@@ -178,7 +184,8 @@ What changed since release 1.1:
   the slices' budget check judges both sides of each split. Each failed on
   R2's databases.
 
-Open, in `signoff/pending`, each with its cause and attempts:
+Open at release 1.2, each with its cause and attempts (the rows in
+`signoff/pending` now give R10's figures):
 
 - The top's hold buffers: 1,908 against a target of 1,500 (R6 2,005, R2
   4,655).
@@ -266,9 +273,7 @@ From a clean checkout:
     make gds-top                   # the top to GDS
     make signoff                   # both, then sign-off, flat timing and every own check (about 3 hours on 8 threads)
     make flat-timing               # flat timing across both levels on the final databases
-    make eco1                      # ECO 1 on the routed top: patched copy, resynthesis, ECO database and GDS
-    make eco1-checks               # the project's own checks on the ECO's database
-    make handoff                   # hand-off views of release 1.3 (ECO 1); RELEASE=1.2 for release 1.2's
+    make handoff                   # hand-off views of release 1.2.1 into build/handoff
 
 `make checks` runs the project's checks on built databases. Each stage reruns
 only when the content of its inputs changes. `build/` is local and never

@@ -26,7 +26,10 @@ second. Any packet, word, row, vector or response that transfers at the
 second edge fails the run (for example "row ... handed out at the second low
 edge of a reset"), so every reset of every run is judged, whatever its length
 and phase. The ``reset`` run also fails if none of its resets met a waiting
-row, vector and response.
+row, vector and response. Because the receivers take nothing at the first
+low edge, an output beat handed out and discarded there is not exercised.
+Whether a reset meets a due ``cmd_ready`` pulse rests on the four phases
+swept after a pulse, since the ports do not show that a pulse was due.
 
 The SRAMs are simulated by our own model of the kit's macro
 (``tests/fakeram_256x128.v``), which writes plainly where the kit's model ORs

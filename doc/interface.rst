@@ -232,8 +232,8 @@ ignored. A read of an unmapped address returns 0.
    * - 0x00
      - ``ID``
      - RO
-     - 0x1BC006 (release 1.2), 0x1BC106 (ECO 1)
-     - 0x1BC0 in [23:8] in release 1.2, 0x1BC1 with ECO 1; ``NUM_COLUMNS`` in [7:0]
+     - 0x1BC006 (releases 1.2 and 1.2.1), 0x1BC106 (ECO 1)
+     - 0x1BC0 in [23:8] in releases 1.2 and 1.2.1, 0x1BC1 with ECO 1; ``NUM_COLUMNS`` in [7:0]
    * - 0x01
      - ``TM_DEFAULT``
      - RW
@@ -241,7 +241,7 @@ ignored. A read of an unmapped address returns 0.
      - fallback vector of a template search: x in [8:0], y in [15:9], signed; [23:16] read 0
    * - 0x02
      - ``BLOCK_COUNT``
-     - RO (release 1.2), RW (ECO 1)
+     - RO (releases 1.2 and 1.2.1), RW (ECO 1)
      - 0
      - blocks completed since reset, modulo 2^24; with ECO 1, since reset or
        the last write to it, whichever is later
@@ -256,11 +256,11 @@ ignored. A read of an unmapped address returns 0.
      - 0
      - free for software
 
-**ECO 1** (release 1.3) changes two registers and nothing else. A
+**ECO 1** (release 1.3, deferred) changes two registers and nothing else. A
 ``REG_WRITE`` to ``BLOCK_COUNT`` sets it to 0, whatever its write data, so
 that software can count the blocks of one frame without a reset. ``ID`` reads
 0x1BC106, so that software can tell a design with ECO 1 from one without it.
-In release 1.2 a write to ``BLOCK_COUNT`` is ignored, as for every read-only
+In releases 1.2 and 1.2.1 a write to ``BLOCK_COUNT`` is ignored, as for every read-only
 register, and ``ID`` reads 0x1BC006. The order of a clearing write against
 blocks, reset and BIST is in `Ordering and shared resources`_.
 

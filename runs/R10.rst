@@ -122,4 +122,9 @@ DRC
 ---
 
 Sign-off's DRC passed on its own draw at each level (top: 189 of 945
-windows).
+windows). Two more draws of the top (``--only drc --seed 1`` and ``--seed 2``,
+each with its own ``--out``) ran on the top built beside R10, whose
+``6_final.odb`` is R10's byte for byte, and passed. The three draws cover 348
+distinct windows of 945; ``scripts/drc_windows.py --grid 35x27`` names the
+597 never drawn (``R10/drc_windows_top.txt``). The slice is R8's, whose draws
+are in ``runs/E1/drc_windows_slice.txt`` (128 of 195 windows).

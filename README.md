@@ -40,7 +40,7 @@ commits after ce4b644 change records and documents only.
 | scan chains | at most 500 flops | slice 20 chains of 296 to 305; spine 16 chains of 293 to 352, three of them the pass-through's own | same |
 | clock slew at TT | at most 60 ps | sign-off, register clock pins: slice 51.0 ps, top 28.6 ps; flat, every tree pin: 20 spine pins over 60 ps (at most 81.5 ps), none in the slices | top 31.3 ps; flat 18 pins over, 4 of them in two slices |
 | static IR drop | 1.0% slice, 1.5% top, of 2.5% | slice 0.21%, top 1.02% | top 1.09% |
-| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: 189 of the top's 945 in R10's own draw) | clean |
+| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: 348 of the top's 945 over R10's draw and two more; the slice's 128 of 195 over its draws since R6) | clean |
 | power (workload) | below release 1.1 (goal) | slice 51.32 mW, top 218.52 mW with the slices (goal at most 219.05) | top 218.48 mW |
 | hold buffers | slice at most 2,000, top at most 1,500 | slice 1,408, top 1,912 | top 1,908 |
 | clock insertion at SS | slice registers at most 320 ps from its pin; slice pins at most 210 ps from the top's port | 297.1 ps; 210.5 ps (`u_slice_nw`) | 297.1 ps; 202.8 ps |
@@ -105,7 +105,9 @@ Run R9, the same commit at 7 threads, was stopped: at 7 threads the slice
 came out different from R8's from detailed placement on, and missed hold
 by 1.2 ps at FF on one scan path (`runs/R9.rst`). At 8 threads the slice is
 R8's byte for byte. CI passed 12 of 12 on f261f08 in a fresh clone with an
-empty HOME (1,047 s).
+empty HOME (1,047 s). Two more DRC draws of the top (seeds 1 and 2) passed
+on a top built beside R10 that is R10's byte for byte; the 597 windows never
+drawn are named in `runs/R10/drc_windows_top.txt`.
 
 ## ECO 1 (release 1.3), deferred
 

@@ -104,8 +104,8 @@ Two of the project's own checks fail in R10, as in R8, and are listed in
 Run R9, the same commit at 7 threads, was stopped: at 7 threads the slice
 came out different from R8's from detailed placement on, and missed hold
 by 1.2 ps at FF on one scan path (`runs/R9.rst`). At 8 threads the slice is
-R8's byte for byte. CI passed 12 of 12 on f261f08 in a fresh clone with an
-empty HOME (1,047 s). Two more DRC draws of the top (seeds 1 and 2) passed
+R8's byte for byte. CI passed 12 of 12 in a fresh clone with an empty HOME
+on f261f08 (1,047 s) and on ce5e0fd (1,269 s, over the 20-minute aim). Two more DRC draws of the top (seeds 1 and 2) passed
 on a top built beside R10 that is R10's byte for byte; the 597 windows never
 drawn are named in `runs/R10/drc_windows_top.txt`.
 

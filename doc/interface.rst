@@ -416,9 +416,9 @@ that first low edge but at none after it.
 Reset discards every packet in flight, including one transferred at the
 first low edge. Of the window words, the one accepted at the first low edge
 and the one accepted at the edge before it are lost, and every word accepted
-earlier is written. A word held behind a block or BIST is lost unless that
-block or BIST ended at least 3 edges before the first low edge. For this
-count a block ends at the edge at which it is counted, and BIST at the edge
+earlier is written. The first word held behind a block or BIST is lost
+unless that block or BIST ended at least 2 edges before the first low edge,
+and the second unless it ended at least 3 edges before. For this count a block ends at the edge at which it is counted, and BIST at the edge
 at which ``rsp_valid`` rises with its result.
 
 Reset returns every control register, the availability map (all units

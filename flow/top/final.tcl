@@ -1,6 +1,6 @@
 # Final database, DEF, netlist and SPEF of the routed top, with its timing on extracted parasitics
 
-set input_db 5_5_eco_hold.odb
+set input_db 5_7_eco_trim.odb
 set clock_tree_built 1
 source [file dirname [file normalize [info script]]]/load.tcl
 

@@ -64,7 +64,12 @@ $(eval $(call top_stage,fill,5_3_fill.odb,$(TOP_DIR)/5_2_route.odb))
 # threshold-voltage swaps, then delay cells on what they leave; final database, DEF, netlist and SPEF, and the routed picture
 $(eval $(call top_stage,eco,5_4_eco.odb,$(TOP_DIR)/5_3_fill.odb))
 $(eval $(call top_stage,eco_hold,5_5_eco_hold.odb,$(TOP_DIR)/5_4_eco.odb))
-$(eval $(call top_stage,final,6_final.odb,$(TOP_DIR)/5_5_eco_hold.odb $(TOP_FIGURES) $(TOP_FLOW)/picture_routed.tcl))
+
+# clock ECO: slice clk pins within their budget and clock slew, by threshold-voltage swaps on the
+# tree; then the hold cells that extracted timing no longer needs taken out
+$(eval $(call top_stage,eco_clock,5_6_eco_clock.odb,$(TOP_DIR)/5_5_eco_hold.odb))
+$(eval $(call top_stage,eco_trim,5_7_eco_trim.odb,$(TOP_DIR)/5_6_eco_clock.odb))
+$(eval $(call top_stage,final,6_final.odb,$(TOP_DIR)/5_7_eco_trim.odb $(TOP_FIGURES) $(TOP_FLOW)/picture_routed.tcl))
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 	@test -f $@
 

@@ -385,10 +385,10 @@ branches balanced, read 200.2 to 293.7 ps in the slice (met), 166.6 to
 215.9 ps at the slice pins (5.9 ps over) and 356.8 to 480.5 ps at the spine's
 registers. Release run R6 meets both: 195.9 to 297.1 ps in the slice, 164.0
 to 204.6 ps at the slice pins, and 353.2 to 473.5 ps at the spine's
-registers. Release run R10 (release 1.2.1) meets the slice's budget with
-195.9 to 297.1 ps and misses the pins' budget by 0.5 ps: 186.4 to 210.5 ps at
-the slice pins, the latest on ``u_slice_nw``, and 349.9 to 462.7 ps at the
-spine's registers. The pins' budget is kept: the chip's tree balances against the
+registers. Release run R11 (release 1.2.1) meets both: 195.9 to 297.1 ps in
+the slice, 186.4 to 205.6 ps at the slice pins, the latest on
+``u_slice_nw``, and 349.9 to 462.7 ps at the spine's registers. The pins'
+budget is kept: the chip's tree balances against the
 top's port.
 
 Every picosecond outside the common path is derated by 5% in opposite

@@ -451,6 +451,36 @@ name in this folder.
      - 0
      - 0
      - 3,885.1
+   * - T14
+     - top
+     - R10's routed top; trials for the clock ECO and the hold-cell trim (26e197e after)
+     - ECO on the routed top; sign-off's routing check only
+     - +21.1 (stage's extraction)
+     - 0
+     - +9.6 at FF (stage's extraction)
+     - 0
+     - routing check passed
+     - 
+   * - R11 (slice)
+     - slice
+     - 26e197e
+     - make signoff in the working checkout, 8 threads, R10's slice stages unchanged: SIGNOFF PASS (29 checks)
+     - +11.8 at sign-off
+     - 0
+     - +7.5 at sign-off
+     - 0
+     - 0
+     - 6,671.1
+   * - R11 (top)
+     - top
+     - 26e197e
+     - the same run (release 1.2.1, top laid out by R10's stages and the clock ECO and hold-cell trim): SIGNOFF PASS (30 checks); power 218.53 mW; flat timing met, its clock slew check failed (10 spine pins); slice budgets passed; targets failed (four items); slice clk pins at most 205.6 ps; top hold cells 1,904
+     - +20.8 at sign-off; flat +11.2
+     - 0
+     - +8.3 at sign-off; flat +6.6
+     - 0
+     - 0
+     - 3,884.3
 
 RTL freeze
 ----------

@@ -15,18 +15,18 @@ ibc_slice,timed_endpoints,38966
 ibc_slice,wire_length_um,296892
 ibc_top,bench_bist_cycles,2583
 ibc_top,bench_block16_cycles,479
-ibc_top,cell_area_um2,3885.09
+ibc_top,cell_area_um2,3884.27
 ibc_top,core_area_um2,90043.7
 ibc_top,die_area_um2,91357.1
 ibc_top,excepted_endpoints,160
 ibc_top,exceptions,5
-ibc_top,hold_slack_ns,0.010151
+ibc_top,hold_slack_ns,0.008281
 ibc_top,period_ns,0.943
-ibc_top,power_mw,218.522
-ibc_top,setup_slack_ns,0.018575
+ibc_top,power_mw,218.532
+ibc_top,setup_slack_ns,0.020802
 ibc_top,synth_cells,16480
 ibc_top,timed_endpoints,34222
-ibc_top,wire_length_um,469802
+ibc_top,wire_length_um,469793
 ibc_top_eco1,bench_bist_cycles,2583
 ibc_top_eco1,bench_block16_cycles,479
 ibc_top_eco1,cell_area_um2,3911.33

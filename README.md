@@ -9,7 +9,7 @@ the prediction one 16-sample row a cycle. It is four hardened slices
 (`ibc_slice`, each with four 256x128 SRAMs and six SAD columns) around a
 spine (`ibc_top`), in ASAP7 at 1.06 GHz, with memory BIST and scan.
 
-![Top level after routing, release run R10](runs/pictures/R10_ibc_top_routed.png)
+![Top level after routing, release run R11](runs/pictures/R11_ibc_top_routed.png)
 
 The specification is in `doc/spec.rst` and the ports, packets and registers
 in `doc/interface.rst`. The review of the plan is `doc/design_review.rst`,
@@ -18,34 +18,37 @@ the verification record `doc/verification.rst`, the test note
 
 ## Targets and results
 
-Figures come from run R10, the release 1.2.1 run: one `make signoff` from a
-clean checkout of commit ce4b644, 8 threads (record `runs/R10.rst`,
-excerpts in `runs/R10/`). R10's slice is byte for byte release 1.2's (run
-R8), so its slice figures are R8's. R8's top figures are beside them. The
-commits after ce4b644 change records and documents only.
+Figures come from run R11, the release 1.2.1 run: `make signoff` in the
+working checkout at commit 26e197e, 8 threads, with the build folder holding
+every stage whose inputs had not changed since run R10 (record
+`runs/R11.rst`, excerpts in `runs/R11/`). R10 (`runs/R10.rst`) built both
+levels from a clean checkout of ce4b644; R11 adds the top's clock ECO and
+hold-cell trim on R10's routed top. The slice is byte for byte release 1.2's
+(run R8), so its figures are R8's. R10's and R8's top figures are beside
+them. The commits after 26e197e change records and documents only.
 
-| target | specification | measured (R10) | R8, release 1.2 |
-|---|---|---|---|
-| clock, SS 0.63 V 100 C, 943 ps | setup met | slice +11.8 ps, top +18.6 ps (sign-off); flat across both levels +11.2 ps | top +26.8, flat +8.9 ps |
-| hold at FF (and SS) | met in every mode | slice +7.5 ps, top +10.2 ps (sign-off); flat +6.6 ps at FF, +9.6 ps at SS | top +12.5, flat +4.5 and +12.5 ps |
-| scan shift hold across slice boundaries at FF | met | flat, shift: +6.6 ps (register to register), +34.4 ps across slices | +4.5, +25.0 ps |
-| 16x16 template block | at most 480 cycles | 479 (bench `test=workload`) | same |
-| BIST result | within 3,000 cycles | 2,583, on RTL and on the final netlists of both levels | same |
-| cells | about 26,000 a slice, 14,000 top | 47,017 a slice synthesized, 49,509 placed; top 16,480 synthesized, 25,084 placed | top 16,851 and 25,507 |
-| cell area | | slice 6,671.1 um2, top 3,885.1 um2 | top 3,910.0 um2 |
-| slice utilization | 53% | floorplan sized at 53%; routed 56.0% (`make targets`) | same |
-| outline | about 1.3 : 1 | 346.7 x 263.5 um, 1.316; 91,357 um2 (goal at most 92,500); slice 17,819 um2 (goal at most 18,000) | same |
-| channels between slices | at most 12 um | 10.78 um | same |
-| SLVT share | at most 28% of cells | slice 15.3%, top 15.1%, all levels 15.2% | top 14.2%, all 15.1% |
-| scan chains | at most 500 flops | slice 20 chains of 296 to 305; spine 16 chains of 293 to 352, three of them the pass-through's own | same |
-| clock slew at TT | at most 60 ps | sign-off, register clock pins: slice 51.0 ps, top 28.6 ps; flat, every tree pin: 20 spine pins over 60 ps (at most 81.5 ps), none in the slices | top 31.3 ps; flat 18 pins over, 4 of them in two slices |
-| static IR drop | 1.0% slice, 1.5% top, of 2.5% | slice 0.21%, top 1.02% | top 1.09% |
-| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: 348 of the top's 945 over R10's draw and two more; the slice's 128 of 195 over its draws since R6) | clean |
-| power (workload) | below release 1.1 (goal) | slice 51.32 mW, top 218.52 mW with the slices (goal at most 219.05) | top 218.48 mW |
-| hold buffers | slice at most 2,000, top at most 1,500 | slice 1,408, top 1,912 | top 1,908 |
-| clock insertion at SS | slice registers at most 320 ps from its pin; slice pins at most 210 ps from the top's port | 297.1 ps; 210.5 ps (`u_slice_nw`) | 297.1 ps; 202.8 ps |
-| register clock spread at SS | slice 70, spine 90, both levels 110 ps | 101.2, 112.8, 157.7 ps | 101.2, 157.1, 167.5 ps |
-| slice port budgets, both sides of every split | met, every input timed but the test controls | met; thinnest +12.2 ps (slice's side of `pick_data`, `u_slice_ne`); `bist_sel` +183.8 ps on the top's side | `bist_sel` not timed; thinnest +1.4 ps |
+| target | specification | measured (R11) | R10 | R8, release 1.2 |
+|---|---|---|---|---|
+| clock, SS 0.63 V 100 C, 943 ps | setup met | slice +11.8 ps, top +20.8 ps (sign-off); flat across both levels +11.2 ps | top +18.6, flat +11.2 ps | top +26.8, flat +8.9 ps |
+| hold at FF (and SS) | met in every mode | slice +7.5 ps, top +8.3 ps (sign-off); flat +6.6 ps at FF, +7.9 ps at SS | top +10.2, flat +6.6 and +9.6 ps | top +12.5, flat +4.5 and +12.5 ps |
+| scan shift hold across slice boundaries at FF | met | flat, shift: +6.6 ps (register to register), +34.4 ps across slices | same | +4.5, +25.0 ps |
+| 16x16 template block | at most 480 cycles | 479 (bench `test=workload`) | same | same |
+| BIST result | within 3,000 cycles | 2,583, on RTL and on the final netlists of both levels | same | same |
+| cells | about 26,000 a slice, 14,000 top | 47,017 a slice synthesized, 49,509 placed; top 16,480 synthesized, 25,076 placed | top 25,084 placed | top 16,851 and 25,507 |
+| cell area | | slice 6,671.1 um2, top 3,884.3 um2 | top 3,885.1 um2 | top 3,910.0 um2 |
+| slice utilization | 53% | floorplan sized at 53%; routed 56.0% (`make targets`) | same | same |
+| outline | about 1.3 : 1 | 346.7 x 263.5 um, 1.316; 91,357 um2 (goal at most 92,500); slice 17,819 um2 (goal at most 18,000) | same | same |
+| channels between slices | at most 12 um | 10.78 um | same | same |
+| SLVT share | at most 28% of cells | slice 15.3%, top 15.2%, all levels 15.2% | top 15.1%, all 15.2% | top 14.2%, all 15.1% |
+| scan chains | at most 500 flops | slice 20 chains of 296 to 305; spine 16 chains of 293 to 352, three of them the pass-through's own | same | same |
+| clock slew at TT | at most 60 ps | sign-off, register clock pins: slice 51.0 ps, top 28.6 ps; flat, every tree pin: 10 spine pins over 60 ps (at most 80.2 ps), none in the slices | flat 20 spine pins over (at most 81.5 ps) | top 31.3 ps; flat 18 pins over (at most 83.1 ps), 4 of them in two slices |
+| static IR drop | 1.0% slice, 1.5% top, of 2.5% | slice 0.21%, top 1.02% | top 1.02% | top 1.09% |
+| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: the top's 189 of 945 in R11's draw; the slice's 128 of 195 over its draws since R6) | clean | clean |
+| power (workload) | below release 1.1 (goal) | slice 51.32 mW, top 218.53 mW with the slices (goal at most 219.05) | top 218.52 mW | top 218.48 mW |
+| hold buffers | slice at most 2,000, top at most 1,500 | slice 1,408, top 1,904 | top 1,912 | top 1,908 |
+| clock insertion at SS | slice registers at most 320 ps from its pin; slice pins at most 210 ps from the top's port | 297.1 ps; 205.6 ps (`u_slice_nw`) | 297.1 ps; 210.5 ps | 297.1 ps; 202.8 ps |
+| register clock spread at SS | slice 70, spine 90, both levels 110 ps | 101.2, 112.8, 152.8 ps | 101.2, 112.8, 157.7 ps | 101.2, 157.1, 167.5 ps |
+| slice port budgets, both sides of every split | met, every input timed but the test controls | met; thinnest +12.2 ps (slice's side of `pick_data`, `u_slice_ne`); `bist_sel` +183.7 ps on the top's side | met; `bist_sel` +183.8 ps | `bist_sel` not timed; thinnest +1.4 ps |
 
 ## Release 1.2.1
 
@@ -62,8 +65,8 @@ unchanged, and the top was laid out once from all of them.
   all of them on this one (`doc/verification.rst`).
 - `bist_sel` into the slices is timed at full clock in func and mbist at the
   top and in flat timing. Only the collar select registers inside the slices
-  are held by case analysis. It meets with 183.8 ps or more on the top's side
-  and 163.1 ps on the slice's.
+  are held by case analysis. It meets with 183.7 ps or more on the top's side
+  and 163.4 ps on the slice's (R11).
 - The slices' budget check fails on a pin group that is not timed, unless it
   is a static test control (`scan_en`, `test_mode`, the scan ports). Run with
   release 1.2's top SDC it fails on `bist_sel` in each copy.
@@ -76,38 +79,58 @@ unchanged, and the top was laid out once from all of them.
   readies rise after reset, the rates, the barrier's edge, the receivers
   that must not wait for `rec_ready`, and what BIST leaves.
 
-**Both levels are signed off by run R10.** Verdicts:
+- The top's layout ends with two ECO stages on the routed database
+  (`flow/top/eco_clock.tcl`, `flow/top/eco_trim.tcl`). Nine clock buffers
+  go to their SLVT twins, which moves no wire: the one ahead of
+  `u_slice_nw/clk`, which R10 put 0.5 ps over its 210 ps, and the drivers
+  of the eight clock nets with a sink over 60 ps at SS. Eight hold cells
+  that the routed timing no longer needs (over 50 ps to spare each) come
+  out and their nets are routed again.
+
+**Is the design signed off?** Not in the requirements' sense, which asks
+for SIGNOFF PASS at every level from one run and every project script
+passing. Run R11 gives SIGNOFF PASS at both levels, but two of the
+project's own scripts fail.
+
+Verdicts of R11:
 
 - `ibc_slice`: SIGNOFF PASS (29 checks passed).
-- `ibc_top`: SIGNOFF PASS (30 checks passed, `levels` and the power goal
-  among them).
+- `ibc_top`: SIGNOFF PASS (30 checks passed, `levels`, `routing` and the
+  power goal among them).
 - Flat timing across both levels: setup and hold met in func, mbist and
-  shift at SS and FF.
+  shift at SS and FF (+11.2 ps setup at SS, +6.6 ps hold at FF).
 - The project's own checks that pass: four-state simulation, scan shift
   through every chain of both levels, collar proof, scan-input proof, BIST
   on both final netlists, hand-off views, the slices' budgets, test note and
   pin table.
 
-Two of the project's own checks fail in R10, as in R8, and are listed in
-`signoff/pending`:
+The misses, each listed in `signoff/pending`:
 
-- `make targets`, on five items: the top's hold buffers (1,912 against at
-  most 1,500), the register spreads at SS (101.2, 112.8 and 157.7 ps against
-  70, 90 and 110 ps), and, new in R10, the latest slice `clk` pin at 210.5
-  ps from the top's port, 0.5 ps over its 210 ps. The top's tree drives
-  `u_slice_nw/clk` from `u_rec_bcast/delaybuf_12_clk` behind
-  `clkbuf_leaf_2_clk`.
-- The clock-slew part of `make flat-timing`: 20 spine pins over 60 ps at TT
-  (at most 81.5 ps), on `u_pred_return`'s entry clocks, two `job_clk`
-  buffers of `u_job_ctrl` and five leaf buffers.
+- `make targets` fails on four items:
+  - top hold cells: 1,904, against at most 1,500 (R10 1,912, R8 1,908);
+  - slice register spread at SS: 101.2 ps, against at most 70 ps;
+  - spine register spread at SS: 112.8 ps, against at most 90 ps;
+  - spread across levels: 152.8 ps, against at most 110 ps (R10 157.7).
+- The clock-slew part of `make flat-timing` fails: 10 spine pins over 60
+  ps at TT, at most 80.2 ps (R10 20 pins and 81.5 ps, R8 18 pins and 83.1
+  ps). Seven are on the root net of `u_pred_return`'s entry clock
+  `g_entry[4]`, two on `u_job_ctrl/job_clk`'s root net, and one,
+  `clkbuf_leaf_107_clk_regs/A`, reads 60.0 ps.
 
-Run R9, the same commit at 7 threads, was stopped: at 7 threads the slice
-came out different from R8's from detailed placement on, and missed hold
-by 1.2 ps at FF on one scan path (`runs/R9.rst`). At 8 threads the slice is
-R8's byte for byte. CI passed 12 of 12 in a fresh clone with an empty HOME
-on f261f08 (1,047 s) and on ce5e0fd (1,269 s, over the 20-minute aim). Two more DRC draws of the top (seeds 1 and 2) passed
-on a top built beside R10 that is R10's byte for byte; the 597 windows never
-drawn are named in `runs/R10/drc_windows_top.txt`.
+The latest slice `clk` pin is back within its budget: 205.6 ps (R10 210.5).
+Two figures end slightly worse than R10's: the top's hold at sign-off,
++8.3 ps against +10.2 ps on the same input path, whose reference register
+at the mean clock arrival moved with the swaps, and power, 218.53 against
+218.52 mW. None of the top's hold cells is on a `bist_sel` path.
+
+Run R10 (`runs/R10.rst`, ce4b644, clean checkout, 8 threads) laid out both
+levels of release 1.2.1 before the ECO stages and signed off both, with
+five target items and 20 flat clock-slew pins failing. Run R9, the same
+commit at 7 threads, was stopped: at 7 threads the slice came out different
+from R8's from detailed placement on, and missed hold by 1.2 ps at FF on
+one scan path (`runs/R9.rst`). At 8 threads the slice is R8's byte for
+byte. CI passed 12 of 12 in a fresh clone with an empty HOME on 26e197e
+(1,528 s, beside R11, over the 20-minute aim).
 
 ## ECO 1 (release 1.3), deferred
 
@@ -136,7 +159,9 @@ levels without giving up margin. Its release run is R8 (`runs/R8.rst`):
 the locked files beside it, 7 threads, 13:43 to 16:44 (3 h 01 min), beside
 release run R7 for its first two hours.
 
-**Release 1.2 is signed off at both levels by that one run.** Verdicts of R8:
+Both levels reach SIGNOFF PASS in that one run, but two of the project's
+own checks fail (below), so release 1.2 is not signed off in the
+requirements' sense. Verdicts of R8:
 
 - `ibc_slice`: SIGNOFF PASS (29 checks passed).
 - `ibc_top`: SIGNOFF PASS (30 checks passed, `levels` and the power goal

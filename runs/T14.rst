@@ -65,3 +65,14 @@ Trials
        database: PASS, 6 of 6 items. Wire length is the same on every net;
        186 nets, most of them gated clock nets, have a different number of
        wire entries
+
+Guards seen to fail on a bad input
+----------------------------------
+
+- ``eco_trim`` with a cell list naming ``hold99999``, which the database
+  lacks, on the ``5_6_eco_clock.odb`` of T14's trials: exit 1, ``eco_trim: no
+  cell hold99999``.
+- ``eco_clock`` on a copy of R10's ``5_5_eco_hold.odb``, from a scratch copy
+  of the script with the slice clk pin budget set to 150 ps: it swapped the
+  buffers on ``u_slice_ne/clk``'s path back to ``clkbuf_0_clk`` and stopped
+  with exit 1, ``eco_clock: u_slice_ne/clk still at 173.1 ps``.

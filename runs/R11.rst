@@ -134,5 +134,9 @@ reads 60.0 ps.
 DRC
 ---
 
-Sign-off's DRC passed on its own draw (189 of 945 windows). The slice is
-R8's, whose draws are in ``runs/E1/drc_windows_slice.txt``.
+Sign-off's DRC passed on its own draw (189 of 945 windows). Two more draws
+on R11's databases (``--only drc --seed 1`` and ``--seed 2``, each with its
+own ``--out``) passed. The seeds draw the same windows as on R10: 348
+distinct windows of 945, and ``scripts/drc_windows.py --grid 35x27`` names
+the 597 never drawn (``R11/drc_windows_top.txt``). The slice is R8's, whose
+draws are in ``runs/E1/drc_windows_slice.txt``.

@@ -43,7 +43,7 @@ them. The commits after 26e197e change records and documents only.
 | scan chains | at most 500 flops | slice 20 chains of 296 to 305; spine 16 chains of 293 to 352, three of them the pass-through's own | same | same |
 | clock slew at TT | at most 60 ps | sign-off, register clock pins: slice 51.0 ps, top 28.6 ps; flat, every tree pin: 10 spine pins over 60 ps (at most 80.2 ps), none in the slices | flat 20 spine pins over (at most 81.5 ps) | top 31.3 ps; flat 18 pins over (at most 83.1 ps), 4 of them in two slices |
 | static IR drop | 1.0% slice, 1.5% top, of 2.5% | slice 0.21%, top 1.02% | top 1.02% | top 1.09% |
-| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: the top's 189 of 945 in R11's draw; the slice's 128 of 195 over its draws since R6) | clean | clean |
+| routing, DRC, LVS | clean | clean at both levels (DRC on the windows that the command drew: 348 of the top's 945 over R11's draw and two more; the slice's 128 of 195 over its draws since R6) | clean | clean |
 | power (workload) | below release 1.1 (goal) | slice 51.32 mW, top 218.53 mW with the slices (goal at most 219.05) | top 218.52 mW | top 218.48 mW |
 | hold buffers | slice at most 2,000, top at most 1,500 | slice 1,408, top 1,904 | top 1,912 | top 1,908 |
 | clock insertion at SS | slice registers at most 320 ps from its pin; slice pins at most 210 ps from the top's port | 297.1 ps; 205.6 ps (`u_slice_nw`) | 297.1 ps; 210.5 ps | 297.1 ps; 202.8 ps |

@@ -12,6 +12,13 @@ new stages ``eco_clock`` and ``eco_trim`` (record of their trials:
 check step on the results. Neither the RTL, the constraints nor the slice
 changed.
 
+The top was built again from synthesis in a fresh clone of 1270612 (the
+slice's views and GDS copied in, 8 threads, 15:16 to 16:59). Its
+``6_final.odb``, ``6_final.v`` and ``6_final.def`` equal R11's byte for
+byte, and so do its ``5_5_eco_hold.odb`` and ``5_6_eco_clock.odb``; its
+``6_final.spef`` differs only in the ``*DATE`` line, and its GDS differs
+in 918 bytes, which were not traced.
+
 Steps (``R11/steps.txt``)
 -------------------------
 

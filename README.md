@@ -130,7 +130,9 @@ commit at 7 threads, was stopped: at 7 threads the slice came out different
 from R8's from detailed placement on, and missed hold by 1.2 ps at FF on
 one scan path (`runs/R9.rst`). At 8 threads the slice is R8's byte for
 byte. CI passed 12 of 12 in a fresh clone with an empty HOME on 26e197e
-(1,528 s, beside R11, over the 20-minute aim).
+(1,528 s, beside R11, over the 20-minute aim) and on 092b278 (1,040 s). A
+rebuild of the top from synthesis in a fresh clone gives R11's final
+database, netlist and DEF byte for byte (`runs/R11.rst`).
 
 ## ECO 1 (release 1.3), deferred
 
